@@ -1,0 +1,255 @@
+Aquila-RAB interface specification
+==================================
+
+Aquila-RAB is the egress cell reassembly buffer of the line-card fabric
+interface chip. The fabric sprays each source's cells over its planes, so the
+cells of one source reach the block out of order. The block puts the cells of
+each of 32 sources back into sequence order and interleaves the sources onto
+one egress stream towards the traffic manager. This document gives what is
+seen at the ports and through the registers, completely enough to build a
+testbench from. The floorplan, clocking and sizes are in the implementation
+plan (``doc/plan.rst``).
+
+Ports
+-----
+
+All core ports are timed on ``core_clk`` (941 ps). The register port is timed on
+``cfg_clk`` (5 ns), which is asynchronous to ``core_clk``. Ingress pins are on
+the west edge, egress pins on the east edge, and the register port, clocks,
+resets and scan pins on the south edge.
+
+=================  ===  =====  =========  ====================================================
+Port               Dir  Width  Clock      Function
+=================  ===  =====  =========  ====================================================
+``core_clk``       in   1                 core clock, 1.0625 GHz
+``cfg_clk``        in   1                 register port clock, 200 MHz
+``scan_clk``       in   1                 scan shift clock, 100 MHz
+``core_rst_n``     in   1                 core reset, active low, asynchronous assertion
+``cfg_rst_n``      in   1                 register port reset, active low, asynchronous assertion
+``ig_valid``       in   1      core_clk   a cell is present on ``ig_hdr`` and ``ig_data``
+``ig_hdr``         in   32     core_clk   cell header
+``ig_data``        in   256    core_clk   cell payload
+``ig_xoff``        out  32     core_clk   per-source flow control, bit s for source s
+``eg_valid``       out  1      core_clk   a cell is present on ``eg_hdr`` and ``eg_data``
+``eg_hdr``         out  32     core_clk   cell header, as received
+``eg_data``        out  256    core_clk   cell payload, as received
+``eg_credit``      in   1      core_clk   one credit returned per cycle in which it is high
+``reg_req``        in   1      cfg_clk    register request
+``reg_we``         in   1      cfg_clk    1 for a write, 0 for a read
+``reg_addr``       in   12     cfg_clk    word address
+``reg_wdata``      in   32     cfg_clk    write data
+``reg_ack``        out  1      cfg_clk    register acknowledge
+``reg_rdata``      out  32     cfg_clk    read data, valid while ``reg_ack`` is high
+``test_mode``      in   1                 1 selects ``scan_clk`` for every register
+``test_se``        in   1      scan_clk   scan enable, opens every clock gate
+``test_si``        in   16     scan_clk   scan chain inputs
+``test_so``        out  16     scan_clk   scan chain outputs
+=================  ===  =====  =========  ====================================================
+
+In functional operation ``test_mode``, ``test_se`` and ``test_si`` are held at 0.
+
+Cell format
+-----------
+
+Ingress and egress cells have the same 288-bit format: a 32-bit header and a
+256-bit payload. The block reads only the source and sequence fields. Every
+other header bit and the whole payload leave exactly as they arrived.
+
+=========  ============  ===================================
+Bits       Field         Use in the block
+=========  ============  ===================================
+4:0        source        selects the source's ring
+16:5       sequence      12-bit sequence number, modulo 4096
+17         end of packet carried through
+23:18      byte count    carried through
+31:24      reserved      carried through
+=========  ============  ===================================
+
+Normal operation
+----------------
+
+Ingress
+~~~~~~~
+
+A cell is offered by holding ``ig_valid`` high for one ``core_clk`` cycle with
+the header and payload. The block never back-pressures ingress, and a cell can
+be offered in every cycle. Each source s has an expected sequence number E[s],
+the sequence of the next cell to leave. A cell of source s with sequence q is
+handled as follows, in this order:
+
+#. If source s is not synchronized (after a core reset, before its first
+   accepted cell), the cell is accepted, E[s] is set to q, and the source is
+   synchronized.
+#. If (q - E[s]) mod 4096 is 32 or more, the cell is outside the window. It is
+   dropped and counted in ``WINDOW_DROP_COUNT``.
+#. If a cell of source s with sequence q is already held in the block, the new
+   cell is a duplicate. It is dropped and counted in ``DUPLICATE_DROP_COUNT``.
+#. Otherwise the cell is accepted and counted in ``ACCEPT_COUNT``.
+
+Two cells of one unsynchronized source offered in consecutive cycles are
+handled as if the first had already synchronized the source, so the second is
+judged against the first one's sequence.
+
+Release order
+~~~~~~~~~~~~~
+
+Each source's accepted cells leave in sequence order, starting at E[s]. A cell
+leaves only when every earlier sequence of its source has left or has been
+skipped (see head timeout). When a cell leaves, E[s] advances by one.
+
+Arbitration
+~~~~~~~~~~~
+
+A source is ready when the cell with sequence E[s] is held in the block. In
+each cycle at most one ready source is granted, if the credit limit allows it
+(see egress). The source with the highest programmed priority wins. Among
+sources of equal priority the one granted least recently wins (after reset,
+the lower source number). The arbiter may also pass over a ready source for a
+few cycles while that source's memory bank is busy with queued writes. A
+source of lower priority is never granted while a source of higher priority
+has been ready for 4 or more cycles and credit is available.
+
+Egress
+~~~~~~
+
+A granted cell appears at the egress pins with ``eg_valid`` high for one cycle.
+The block counts outstanding cells: a grant adds one, and each cycle with
+``eg_credit`` high removes one. A credit while no cell is outstanding is
+ignored. A source is granted only while the outstanding count is below
+``CREDIT_LIMIT``, so the traffic manager never holds more than
+``CREDIT_LIMIT`` uncredited cells. Lowering ``CREDIT_LIMIT`` below the current
+outstanding count pauses grants until enough credits return. The block does
+not look at ``eg_credit`` in the cycles in which it is in core reset.
+
+Flow control
+~~~~~~~~~~~~
+
+The occupancy of source s is the number of its accepted cells that have not
+been granted. ``ig_xoff[s]`` is high while the occupancy is at least
+``XOFF_THRESHOLD``. It follows the occupancy within 4 cycles: it rises no
+later than 4 cycles after the cell that reaches the threshold is at the pins,
+and falls no later than 4 cycles after the grant that takes the occupancy below
+it. With the default threshold of 24, a source that stops within 6 cycles of
+``ig_xoff`` rising loses no cell to the window.
+
+Latency
+~~~~~~~
+
+A cell that arrives in sequence at a source with no other cell held, with
+credit available and no other ready source, is at the egress pins 8 cycles
+after it was at the ingress pins, or at most 8 + ``WQ_DEPTH`` cycles when its
+memory bank is busy with queued writes. ``WQ_DEPTH`` is 3, so the bound is 11,
+within the limit of 12 cycles.
+
+Head timeout
+~~~~~~~~~~~~
+
+A timer tick is 16 ``core_clk`` cycles. If ``HEAD_TIMEOUT`` is not 0 and
+source s has some cell held while the cell with sequence E[s] is not, for
+``HEAD_TIMEOUT`` consecutive ticks, the head is skipped: E[s] advances by one
+and ``SKIP_COUNT`` increments. The skip happens between ``HEAD_TIMEOUT`` and
+``HEAD_TIMEOUT`` + 1 ticks after the later cell was accepted. A skip never
+puts a cell out of order. The head cell itself can still arrive near the
+timeout. The order is then free within 3 cycles of the skip: the head cell
+is either released in order with no skip, or dropped and counted in
+``WINDOW_DROP_COUNT`` or ``LATE_COUNT`` after the skip. It is never both
+released and counted, and never released after a later cell of its source.
+
+Accounting
+~~~~~~~~~~
+
+Once the block is idle, every offered cell of a synchronized source has been
+counted exactly once in ``EGRESS_COUNT``, ``WINDOW_DROP_COUNT``,
+``DUPLICATE_DROP_COUNT`` or ``LATE_COUNT``. Cells offered while the core is in
+reset are not counted.
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+The register port uses a four-phase handshake on ``cfg_clk``. The host raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four
+until ``reg_ack`` rises. The block performs the access, then raises
+``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The
+host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host raises
+the next request only after ``reg_ack`` is low. With both clocks running and
+neither domain in reset, ``reg_ack`` rises within 12 ``cfg_clk`` cycles of
+``reg_req`` and falls within 12 of its fall. A write takes effect in the core
+before ``reg_ack`` rises. ``reg_rdata`` is 0 while ``reg_ack`` is low.
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses. A read of any other address returns 0 and a
+write to it is ignored; both are acknowledged. Every register returns to its
+reset value on a core reset.
+
+=======  ========================  ====  ==========  =========================================================
+Address  Name                      Mode  Reset       Bits
+=======  ========================  ====  ==========  =========================================================
+0x000    ``ID``                    RO    0x52414231  block identifier
+0x001    ``CREDIT_LIMIT``          RW    32          [6:0] limit on outstanding egress cells, 0 to 127
+0x002    ``XOFF_THRESHOLD``        RW    24          [5:0] occupancy at which ``ig_xoff`` rises
+0x003    ``HEAD_TIMEOUT``          RW    0           [7:0] head timeout in ticks of 16 cycles, 0 disables
+0x008    ``PRIORITY_LO``           RW    0           [2s+1:2s] priority of source s, for s = 0 to 15
+0x009    ``PRIORITY_HI``           RW    0           [2s-31:2s-32] priority of source s, for s = 16 to 31
+0x010    ``ACCEPT_COUNT``          RC    0           [31:0] accepted cells
+0x011    ``WINDOW_DROP_COUNT``     RC    0           [31:0] cells dropped outside the window
+0x012    ``DUPLICATE_DROP_COUNT``  RC    0           [31:0] cells dropped as duplicates
+0x013    ``LATE_COUNT``            RC    0           [31:0] cells that left the window while waiting to be written
+0x014    ``SKIP_COUNT``            RC    0           [31:0] heads skipped by the head timeout
+0x015    ``EGRESS_COUNT``          RC    0           [31:0] cells sent on the egress pins
+0x020+s  ``SOURCE_STATUS[s]``      RO    0           [11:0] E[s], [21:16] occupancy, [24] synchronized, [25] ig_xoff[s]
+=======  ========================  ====  ==========  =========================================================
+
+Priority 3 is the highest. RC counters count up and wrap at 2\ :sup:`32`;
+a write of any value clears the counter. When a write clears a counter in the
+same cycle as an event of that counter, the clear wins and that event is not
+counted. Writes to RO registers are ignored.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own clock. Both clocks must run while a reset is released.
+
+=================  ==================  ===========================================================
+Reset              Minimum length      Effect
+=================  ==================  ===========================================================
+``core_rst_n``     32 ``core_clk``     every held cell is lost, every register and counter returns
+                   cycles              to its reset value, every source becomes unsynchronized
+``cfg_rst_n``      8 ``cfg_clk``       the register port returns to idle; traffic is not affected
+                   cycles
+=================  ==================  ===========================================================
+
+While the core is in reset, from the assertion of ``core_rst_n`` until the
+block leaves reset, offered cells are ignored and not counted, ``eg_valid`` is
+low, every bit of ``ig_xoff`` is high and ``eg_credit`` is ignored. The block
+leaves reset at most 4 ``core_clk`` cycles after ``core_rst_n`` rises, and
+``ig_xoff`` falls in the cycle in which it does. A cell offered in the first
+cycle in which ``ig_xoff`` is low is accepted.
+
+A core reset alone does not stop the register port. ``reg_ack`` does not rise
+while the core is in reset. A request that is up during a core reset, or
+raised during it, is performed once the core has left reset, after the
+registers have taken their reset values, and is then acknowledged. Its
+``reg_ack`` rises at most 16 ``cfg_clk`` cycles after the core leaves reset.
+
+A register port reset alone leaves traffic running. While ``cfg_rst_n`` is low
+``reg_ack`` is low and requests are ignored. A request that was up when
+``cfg_rst_n`` fell may or may not have been performed; the order of the reset
+and that access is free. After ``cfg_rst_n`` rises, a request is accepted from
+the first ``cfg_clk`` cycle after the block has left reset, which is at most
+12 ``cfg_clk`` cycles after the rise, and a request raised earlier is held
+until then.
+
+Scan
+----
+
+With ``test_mode`` high, ``scan_clk`` clocks every register and both
+functional clocks are unused. With ``test_se`` also high, every clock gate is
+open and the registers shift from ``test_si[i]`` to ``test_so[i]`` on 16
+chains. The memories' chip enables are held low in shift. The scan chain order
+is written by the layout flow and handed over with it.
