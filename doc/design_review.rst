@@ -1,0 +1,135 @@
+Design review of the plan
+=========================
+
+The plan was reviewed once before design work began, against the customer's
+requirements alone. Each finding below gives the case that fails, how serious
+it is, the fix that went into the plan and the interface specification, and
+the test or run that covers it. Run names are the testbench's plusargs
+(``test=...``) or the layout runs recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Source s has E = 100, slot 4 empty and 101 to 105 held. Cell 100 is in
+       the window check (or waits in write queue 0) as the head timer expires,
+       so E moves to 101. Its macro write then sets the valid bit of slot 4,
+       which now stands for 132. Cell 132 is dropped as a duplicate and cell
+       100 leaves after 131.
+     - serious
+     - The head timer holds while a cell with sequence E[s] is in stage 1,
+       stage 2 or any write queue. A macro write sets its valid bit only if
+       its sequence is still inside the window, and otherwise counts a late
+       cell and returns the occupancy.
+     - Pipeline model check; ``test=head_timeout`` (head offered in each
+       cycle around its timeout)
+   * - R2
+     - Registers use synchronous resets, but with no traffic during reset
+       every regional gate stays shut, so E, the bitmap, occupancy, credits and
+       ``eg_valid`` keep their power-up values.
+     - serious
+     - The synchronized core reset forces every regional gate open, and the
+       minimum reset length covers the synchronizer, the enable path and
+       several gated edges.
+     - Four-state X check after reset; gate-level runs from random start
+       states
+   * - R3
+     - A traffic manager with 16 buffers gets ``CREDIT_LIMIT`` = 16. A down
+       counter loaded at reset, on the write or by the difference lets 32, 36
+       or 60 cells be outstanding.
+     - serious
+     - An outstanding-cell counter counts grants minus credits from 0, and a
+       grant needs it below the limit. Lowering the limit only pauses grants.
+     - ``test=credit`` (limit changed in mid-traffic, traffic-manager model
+       asserts its bound)
+   * - R4
+     - Source 3 is at sequence 1000 when ``core_rst_n`` pulses. E[3] returns to
+       0, so the next 3,095 cells of that source fall outside the window.
+     - serious
+     - Each source has a synchronized bit, cleared by core reset. The first
+       accepted cell of an unsynchronized source sets E[s] to its sequence.
+     - ``test=core_reset``
+   * - R5
+     - Ready select, bank mask, request, matrix row, a 31-input AND, grant
+       fan-out and a one-hot select of source and E[s] make 13 stages, about
+       1,049 ps in RVT with derate and uncertainty.
+     - serious
+     - Priority and age are folded into one registered 32 by 32 precedence
+       matrix. Only the one-hot grant is registered, and source, bank and
+       address are selected from it in the next cycle.
+     - Placed and routed timing at the slow corner (``runs/``)
+   * - R6
+     - From the west-edge capture register, decode, E[s] select, window test,
+       accept and bank decode take 12 stages plus 110 to 180 ps of wire to bank
+       3, and the in-flight compare against bank 3's queue is a 470 um round
+       trip.
+     - serious
+     - The lookup is registered in cycle 1 and the decision and write issue
+       are made in cycle 2. The in-flight compare uses a copy of the queued
+       entries' source and sequence beside the window logic.
+     - Pipeline model check; placed timing (``runs/``)
+   * - R7
+     - A write of ``XOFF_THRESHOLD`` during core reset is acknowledged and lost,
+       and a request raised just before reset ends can be both dropped and
+       done.
+     - moderate
+     - ``reg_ack`` stays low while the synchronized core reset is asserted, and
+       the access is performed once the core leaves reset.
+     - ``test=core_reset`` (access during and right after core reset)
+   * - R8
+     - An in-sequence cell behind a full write queue of its bank waits
+       ``WQ_DEPTH`` cycles, so the cut-through latency is 8 + ``WQ_DEPTH``.
+     - moderate
+     - The bound is 8 + ``WQ_DEPTH`` plus any added stage, at most 12.
+     - ``test=cut_through`` (full queue at the cell's bank)
+   * - R9
+     - One spare register in the ready path grants an empty E+2. Two registers
+       between grant and read let cell E+32 overwrite slot E before it is read.
+     - moderate
+     - The E-to-grant loop is exactly two cycles and grant to read exactly
+       one. Stages may be added only before the window lookup or after the
+       read pipe.
+     - Pipeline model check, which keeps the RTL's stage count
+   * - R10
+     - Enable flops beside the gates put the arbiter's decode and about 100 um
+       of wire into the arbitration cycle.
+     - moderate
+     - Each gate enable is decoded from registers that already hold the
+       previous cycle's requests and is routed to the gate.
+     - Routed gate report (clock arrival, enable slack and leaf skew of each
+       regional gate)
+   * - R11
+     - Port buffer, AO22 clock mux, trunk driver, 160 um of trunk on M4 and M5,
+       a gate and one leaf level come to 365 to 410 ps with RVT cells.
+     - moderate
+     - LVT clock cells, the trunk on M6 and M7 with a double-width rule, gates
+       cloned above about 80 fF, and an insertion budget in the plan.
+     - Routed clock report in both modes, macro pins included
+   * - R12
+     - ``WQ_DEPTH`` chosen by cell count alone, and depth 2 never shown to
+       sustain 0.92 cells per cycle.
+     - moderate
+     - ``WQ_DEPTH`` is set within 2 to 4 only where the spray run sustains 0.92
+       and the latency bound holds, and throughput is recorded at each depth.
+     - Spray run at depths 2, 3 and 4 (``runs/``)
+   * - R13
+     - The kit's SRAM models OR a write into the old word and give X after a
+       cycle without chip enable, so every rewritten slot reads wrong.
+     - minor
+     - Own models behind the SRAM wrappers, named as the macros' models in
+       the sign-off configuration.
+     - ``test=workload``, which rewrites every slot many times and checks
+       every payload
+   * - R14
+     - The size estimate is short: the state unit alone holds at least 1,700
+       flops, and growth from 30,000 to 50,000 placed cells is not supported.
+     - minor
+     - Recounted in the plan. The first synthesis decides, and the planned
+       size is corrected if ``WQ_DEPTH`` cannot reach it.
+     - First synthesis and first placement (``runs/``)

@@ -1,0 +1,155 @@
+Aquila-RAB implementation plan
+==============================
+
+Aquila-RAB restores the order of cells of 32 sources and interleaves them onto
+one egress stream. The chip carries four, one per 200G egress port. It is
+built in ASAP7 at 1.0625 GHz (941 ps) as one flat block named ``rab``, with
+eight SRAM macros. What the block does at its ports and registers is in the
+interface specification (``doc/interface.rst``). This plan adds the units,
+the pipeline, the clocks, the floorplan and the budgets that the layout
+follows.
+
+Units
+-----
+
+Each unit is one module in one file under ``rtl/``. Kit cells and macros are
+instantiated only inside the wrappers.
+
+===================  ==================================================================  ==============
+Module               Function                                                            Clock region
+===================  ==================================================================  ==============
+``rab``              top, instances only                                                 
+``rab_ingress``      capture, header decode, window and duplicate check, write request   free running
+``rab_state``        E[s], occupancy, XOFF, 32 x 32 valid bitmap, head timers, ready     arbiter gate
+``rab_arb``          precedence matrix, one-hot grant, credit counter, bank mask         arbiter gate
+``rab_bank`` (x4)    write queue of ``WQ_DEPTH`` entries, macro access, read pipe        bank gate b
+``rab_egress``       bank select of read data, egress registers                          egress gate
+``rab_regs``         core-side registers and counters                                    arbiter gate
+``rab_cfg_if``       register port on ``cfg_clk``, handshake to the core                 cfg_clk
+``rab_sram_*``       wrappers of ``fakeram7_256x256`` and ``fakeram7_256x32``            bank gate
+``rab_clock_gate``   wrapper of the kit's integrated clock gate                          
+``rab_sync``         two-flop synchronizer                                               
+``rab_reset_sync``   reset synchronizer, asynchronous assertion                          
+``rab_clock_mux``    functional or scan clock select                                     
+===================  ==================================================================  ==============
+
+Storage
+-------
+
+Source s owns a 32-entry ring indexed by the low five bits of the sequence. Entry
+(s, i) lives in bank i[1:0] at address {s, i[4:2]}, so each of the four banks
+holds 256 words: the payload in a 256 x 256 macro and the header in a 256 x 32
+macro at the same address. A valid bit for every entry is kept in flops, and
+exactly one bank can set it. Consecutive sequence numbers of a source fall in
+consecutive banks, so a source that is read every cycle spreads its reads
+evenly over the banks.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a cell is at the ``ig_`` pins. A register "in
+cycle N" loads at the end of cycle N.
+
+=====  ======================================================================================
+Cycle  Stage
+=====  ======================================================================================
+0      ingress register captures the cell
+1      window lookup: E[s], the entry's valid bit, and a compare against the cells in flight
+2      decision and write issue, directly to the macro or into the bank's write queue
+3      ready bits per source, for the head and for the entry after it
+4      arbitration on the registered precedence matrix, one-hot grant registered
+5      source, bank and address selected from the grant, macro read
+6      read data into the bank's read pipe register
+7      bank select into the egress register
+8      cell at the ``eg_`` pins
+=====  ======================================================================================
+
+The loop from E to the ready bits to the grant is exactly two cycles and the
+grant to the read exactly one. The ready look-ahead depends on it: a source
+granted in the previous cycle is judged by the entry after its head. A ring
+slot is rewritten only after the read of its previous cell was issued,
+because a cell for that slot passes the window at the earliest in the cycle
+after the grant. Stages may be added only before the window lookup or after
+the read pipe.
+
+A write and a read of the same bank in one cycle collide. The read wins, and
+the write waits in the bank's write queue, which drains in order in cycles
+without a read. The arbiter masks heads in bank b while queue b could not
+absorb the writes that arrive before the granted read is done, and an
+assertion in the bank shows that no queue overflows. A cell becomes visible
+to the arbiter only after its macro write, so a read never finds its cell
+still queued. Cut-through latency is 8 cycles with an empty queue and
+8 + ``WQ_DEPTH`` behind a full one, 11 at the planned depth of 3.
+
+Clocks
+------
+
+``core_clk`` enters mid-south, passes the functional/scan clock mux and a
+planned trunk to six regional gates: one per bank (its two macros, write
+queue and read pipe), one for the arbiter, state and core registers, and one
+for the egress pipe. A free branch clocks the ingress, the window logic and
+the synchronizers. ``cfg_clk`` enters on the south edge and clocks the
+register port through its own mux. In scan shift ``scan_clk`` replaces both
+at the muxes, ``test_se`` opens every gate, and the macros' chip enables are
+held low.
+
+Each gate's enable is decoded from registers that already hold the requests
+of the previous cycle: the one-hot grant for the read, the stage-2 decision
+for a direct write, and the queue state for a drain or a push. The gate sees
+the clock earlier than its leaves, so its enable path loses that difference.
+While the synchronized core reset is asserted every gate is forced open, so
+the gated registers take their synchronous reset.
+
+Insertion budget at the slow corner, in ps:
+
+=========================  ======
+Element                    Budget
+=========================  ======
+port buffer                36
+clock mux                  60
+trunk driver               70
+trunk wire on M6 and M7    40
+regional gate              90
+one leaf level             70
+total                      366
+=========================  ======
+
+The total is over the 350 ps limit when every element takes its full budget,
+so the clock cells are LVT, the trunk runs on M6 and M7 with a double-width,
+double-spacing rule, and a gate with more than about 80 fF of load is cloned
+rather than followed by a second leaf level. Skew is held to 80 ps over every
+sink, macro clock pins included.
+
+Constraints
+-----------
+
+One SDC per mode (``constraints/rab_func.sdc``, ``constraints/rab_shift.sdc``),
+in ps and fF. Setup and hold are timed at SS (0.63 V, 100 C) with 5% on-chip
+variation on cells and nets and 10% on the macros, which have a typical view
+only. Hold is also timed at FF, and power at TT. Port delays count from the
+mean clock arrival at the registers.
+
+Floorplan
+---------
+
+The macros stand in one row along the north edge, bank 0 to bank 3 from west
+to east. Each payload macro is mirrored so that its pin edge faces its own
+channel, and its header macro stands across that channel at the north end
+with its pins facing. The bank's write queue and read pipe sit in the channel
+and at its mouth. Below the row a logic band runs west to east: ingress and
+window logic at the west edge, state and arbiter under banks 1 and 2, egress
+at the east edge, and the register port in the south middle beside the clock
+entry. The write bus runs east from the ingress along the band and turns
+north into each channel, and the read bus leaves the channel mouths towards
+the egress. Both can use M5 to M7 over the macros, whose pins and
+obstructions are on M4 and below.
+
+Ingress and XOFF pins use the west edge below the macro row, in the
+synchronizer's order, and egress pins the east edge. The register port,
+clocks, resets and scan pins are on the south edge, with ``core_clk`` in the
+middle.
+
+The power grid has M1 and M2 rails, M5 and M6 straps that cross the macros'
+M4 supply rails, and M7 straps that are the block's supply pins. Static IR
+drop is held to 2% per rail with 5 mW per payload macro and 1.5 mW per header
+macro.
