@@ -7,16 +7,19 @@ cells of one source reach the block out of order. The block puts the cells of
 each of 32 sources back into sequence order and interleaves the sources onto
 one egress stream towards the traffic manager. This document gives what is
 seen at the ports and through the registers, completely enough to build a
-testbench from. The floorplan, clocking and sizes are in the implementation
-plan (``doc/plan.rst``).
+testbench from. The floorplan, clocking and sizes are in the Aquila-RAB
+implementation plan.
 
 Ports
 -----
 
 All core ports are timed on ``core_clk`` (941 ps). The register port is timed on
 ``cfg_clk`` (5 ns), which is asynchronous to ``core_clk``. Ingress pins are on
-the west edge, egress pins on the east edge, and the register port, clocks,
-resets and scan pins on the south edge.
+the west edge, in the cell synchronizer's order rising from south to north
+(``ig_valid``, ``ig_hdr[0]`` to ``ig_hdr[31]``, ``ig_data[0]`` to
+``ig_data[255]``), with ``ig_xoff`` below them. Egress pins are on the east
+edge in the same order, and the register port, clocks, resets and scan pins
+on the south edge.
 
 =================  ===  =====  =========  ====================================================
 Port               Dir  Width  Clock      Function
@@ -88,7 +91,10 @@ handled as follows, in this order:
 
 Two cells of one unsynchronized source offered in consecutive cycles are
 handled as if the first had already synchronized the source, so the second is
-judged against the first one's sequence.
+judged against the first one's sequence. The window is judged against E[s] as
+it stands one cycle after the cell is at the pins, so a cell with sequence
+E[s] + 32 offered in the cycle of the grant that advances E[s] is a window
+drop.
 
 Release order
 ~~~~~~~~~~~~~
@@ -161,7 +167,15 @@ Accounting
 Once the block is idle, every offered cell of a synchronized source has been
 counted exactly once in ``EGRESS_COUNT``, ``WINDOW_DROP_COUNT``,
 ``DUPLICATE_DROP_COUNT`` or ``LATE_COUNT``. Cells offered while the core is in
-reset are not counted.
+reset are not counted. ``EGRESS_COUNT`` counts a cell when it is granted, up
+to 3 cycles before it is at the egress pins, so it is exact once the block is
+idle. Counter events reach their counters one cycle after the event, and the
+rule that a clear wins applies to that cycle.
+
+``LATE_COUNT`` is a second guard. The head timer holds while a head cell is
+on its way into the ring, so E[s] never passes a cell in flight, and a head
+cell that arrives after a skip is always a window drop. The counter is
+expected to stay 0.
 
 Register port
 -------------
@@ -236,6 +250,9 @@ while the core is in reset. A request that is up during a core reset, or
 raised during it, is performed once the core has left reset, after the
 registers have taken their reset values, and is then acknowledged. Its
 ``reg_ack`` rises at most 16 ``cfg_clk`` cycles after the core leaves reset.
+A core reset that is asserted within 3 ``cfg_clk`` cycles after an access was
+performed in the core can clear that access's effect although it is still
+acknowledged; the order of that access and the reset is free.
 
 A register port reset alone leaves traffic running. While ``cfg_rst_n`` is low
 ``reg_ack`` is low and requests are ignored. A request that was up when
