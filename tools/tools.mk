@@ -1,0 +1,23 @@
+# Tool commands for the Makefile
+
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr --version 2>/dev/null; \
+                   poppy --version 2>/dev/null; eqcheck --version 2>/dev/null)
+
+# Synthesis: netlist, statistics, reports and stages into $(B)
+synthesize = gatesyn tools/synth.tcl $(B) $(SYNTH_THREADS) $(1) $(2)
+
+# Layout: one stage script, run from the repository root
+layout = RAB_BUILD=$(B) RAB_THREADS=$(THREADS) $(2) \
+         laypnr -exit -no_splash -threads $(THREADS) $(1)
+
+# Kit cell models for the wrappers in the RTL and for netlists
+cell_models = tools/cell_models.sh $(1)
+
+# Testbench runs; the runner fills in the top, files and plusargs of each run
+SIMULATE = poppy sim -nospecify --timescale {timescale} --top {top} --seed {seed} {files} $(B)/cells/*.v {plusargs}
+
+# Scan shift through every chain of a layout netlist
+scan_shift = tools/scan_shift.sh $(1) $(2) $(3)
+
+# Equivalence of a layout netlist with the RTL
+equivalence = tools/equiv.sh $(1) $(2) $(3) $(THREADS) $(4)

@@ -1,0 +1,2 @@
+tb/rab_ref_model.sv
+tb/rab_tb.sv
