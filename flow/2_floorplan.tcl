@@ -1,0 +1,247 @@
+# Floorplan: outline, macro row, rows and taps, pins, power grid, scan swap
+
+source flow/common.tcl
+read_technology
+read_verilog $build/1_synth.v
+link_design rab
+read_sdc constraints/rab_func.sdc
+source $platform/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+proc snap {value step {direction down}} {
+  set steps [expr {$value / $step}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  expr {$steps * $step}
+}
+
+# Synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Macros by bank, west to east
+set payload_master [$db findMaster fakeram7_256x256]
+set header_master [$db findMaster fakeram7_256x32]
+set payloads {}
+set headers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {$master eq $payload_master} {
+    lappend payloads $inst
+  } elseif {$master eq $header_master} {
+    lappend headers $inst
+  }
+}
+set by_name {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}}
+set payloads [lsort -command $by_name $payloads]
+set headers [lsort -command $by_name $headers]
+if {[llength $payloads] != 4 || [llength $headers] != 4} {
+  error "expected four payload and four header macros, found [llength $payloads] and [llength $headers]"
+}
+set payload_width [microns [$payload_master getWidth]]
+set payload_height [microns [$payload_master getHeight]]
+set header_width [microns [$header_master getWidth]]
+set header_height [microns [$header_master getHeight]]
+
+# Outline
+# The core height is a whole number of 2.16 um steps (8 rows, 45 tracks of M4) and the
+# width of 0.432 um steps (8 sites, 9 tracks of M5), so rows, tracks and macro pins
+# share one grid. The macro row sets the least width.
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [snap [expr {sqrt($core_area / $core_aspect)}] 2.16 up]
+set core_width [snap [expr {$core_area / $core_height}] 0.432 up]
+set row_width [expr {4 * ($payload_width + $macro_channel + $header_width) + 6 * $macro_halo}]
+if {$core_width < $row_width} {
+  set core_width [snap $row_width 0.432 up]
+}
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_ux + $core_margin}] [expr {$core_uy + $core_margin}]] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $platform/openRoad/make_tracks.tcl
+
+# Macro row along the north edge
+# Each payload macro is mirrored so that its pin edge faces its channel, and its header
+# macro stands across the channel at the north end with its pins facing west. Bank 0
+# is flush with the west edge of the core and bank 3 with the east edge, because rows
+# under 14 um beside a macro get no taps. The slack goes between the banks.
+set bank_width [expr {$payload_width + $macro_channel + $header_width}]
+set bank_pitch [expr {($core_width - $bank_width) / 3.0}]
+set payload_y [expr {$core_uy - $payload_height}]
+set header_y [expr {$core_uy - $header_height}]
+for {set bank 0} {$bank < 4} {incr bank} {
+  set payload_x [snap [expr {$core_lx + $bank * $bank_pitch}] 0.054]
+  set header_x [snap [expr {$payload_x + $payload_width + $macro_channel}] 0.054]
+  place_macro -macro_name [[lindex $payloads $bank] getName] -location [list $payload_x $payload_y] -orientation MY -exact
+  place_macro -macro_name [[lindex $headers $bank] getName] -location [list $header_x $header_y] -orientation R0 -exact
+}
+foreach macro [concat $payloads $headers] {
+  $macro setPlacementStatus LOCKED
+}
+
+# Rows and taps
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# Channel slots
+# Below each header the channel widens into a slot between two payload macros. Its
+# density is capped so that the nets of about 600 macro pins can leave it southwards.
+# The cap stops short of the end caps at the slot's sides, which the legality check
+# would otherwise count as fixed cells under a blockage.
+set tap_width [microns [[$db findMaster $tap_cell] getWidth]]
+set slots {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  set left [microns [[[lindex $payloads $bank] getBBox] xMax]]
+  if {$bank < 3} {
+    set right [microns [[[lindex $payloads [expr {$bank + 1}]] getBBox] xMin]]
+  } else {
+    set right $core_ux
+  }
+  lappend slots [list $left $payload_y $right $header_y]
+  set inset [expr {$macro_halo + 2 * $tap_width}]
+  create_blockage -region [list [expr {$left + $inset}] $payload_y [expr {$right - $inset}] $header_y] \
+    -max_density $channel_max_density
+}
+
+# Channel mouths
+# Every macro net of a bank leaves through the south mouth of its channel, where the
+# first global routes overflowed. A soft blockage keeps logic out of the mouth and
+# leaves it to repair buffers.
+foreach slot $slots {
+  lassign $slot left bottom right
+  create_blockage -region [list $left [expr {$bottom - $mouth_depth}] $right $bottom] -soft
+}
+
+# Scan flops
+source flow/scan_swap.tcl
+
+# Power grid
+# M1 and M2 follow the rows, M5 and M6 straps cross the macros' M4 supply rails, and
+# the M7 straps are the block's supply pins. The via cuts from M6 to M7 are spread to
+# 78 nm, since the default array breaks the V6 spacing rule.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains Core -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name macros -macro -cells {fakeram7_256x256 fakeram7_256x32} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains Core
+add_pdn_connect -grid macros -layers {M4 M5}
+pdngen
+
+# Pins
+# Ingress and XOFF use the west edge below the macro row, egress and credit the east
+# edge. The ingress pins keep the order of the cell synchronizer, rising northwards:
+# ig_valid, ig_hdr[0] to [31], ig_data[0] to [255]. core_clk enters mid-south with the
+# register port beside it.
+set band_top [expr {$payload_y - $macro_halo}]
+set band_split [expr {$core_ly + 0.12 * ($band_top - $core_ly)}]
+set ingress [list ig_valid]
+foreach {bus width} {ig_hdr 32 ig_data 256} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend ingress "$bus\[$bit\]"
+  }
+}
+set egress [lmap pin $ingress {string map {ig_ eg_} $pin}]
+set_io_pin_constraint -pin_names [get_ports ig_xoff*] -region left:$core_ly-$band_split
+set_io_pin_constraint -pin_names $ingress -region left:$band_split-$band_top -group -order
+set_io_pin_constraint -pin_names eg_credit -region right:$core_ly-$band_split
+set_io_pin_constraint -pin_names $egress -region right:$band_split-$band_top -group -order
+
+set die_middle [expr {($core_ux + $core_margin) / 2.0}]
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $die_middle 0] \
+  -pin_size {0.024 0.48} -force_to_die_boundary
+set register_side [list [expr {$die_middle - 60}] [expr {$die_middle - 1}]]
+set test_side [list [expr {$die_middle + 1}] [expr {$die_middle + 60}]]
+set_io_pin_constraint -pin_names [get_ports {reg_* cfg_clk cfg_rst_n}] -region bottom:[join $register_side -]
+set_io_pin_constraint -pin_names [get_ports {test_* scan_clk core_rst_n}] -region bottom:[join $test_side -]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Pin order for hand-off
+# One line a pin, edge by edge, from south to north on the west and east edges and
+# from west to east on the south and north edges.
+set die [$block getDieArea]
+set pins {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$box xMin] <= [$die xMin]} {
+        set edge west
+      } elseif {[$box xMax] >= [$die xMax]} {
+        set edge east
+      } elseif {[$box yMin] <= [$die yMin]} {
+        set edge south
+      } else {
+        set edge north
+      }
+      set along [expr {$edge in {west east} ? $y : $x}]
+      lappend pins [list $edge $along [$bterm getName] [[$box getTechLayer] getName] $x $y]
+    }
+  }
+}
+set pin_file [open $build/pin_order.txt w]
+puts $pin_file "# edge pin layer x_um y_um"
+foreach pin [lsort -index 0 [lsort -real -index 1 $pins]] {
+  lassign $pin edge along name layer x y
+  puts $pin_file [format "%-5s %-14s %s %9.3f %9.3f" $edge $name $layer $x $y]
+}
+close $pin_file
+
+# Figures
+set occupied_area $macro_area
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set occupied_area [expr {$occupied_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set report [open $build/reports/2_floorplan.rpt w]
+puts $report [format "die %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]]]
+puts $report [format "core %.3f x %.3f um, aspect %.2f" $core_width $core_height [expr {$core_width / $core_height}]]
+puts $report [format "synthesized cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts $report [format "utilization %.1f%% synthesized, %.1f%% after taps and scan swap" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100 * $occupied_area / ($core_width * $core_height)}]]
+for {set bank 0} {$bank < 4} {incr bank} {
+  set payload [[lindex $payloads $bank] getBBox]
+  set header [[lindex $headers $bank] getBBox]
+  puts $report [format "bank %d channel %.3f um, slot %.3f um, payload x %.3f, header x %.3f" $bank \
+    [microns [expr {[$header xMin] - [$payload xMax]}]] \
+    [expr {[lindex $slots $bank 2] - [lindex $slots $bank 0]}] \
+    [microns [$payload xMin]] [microns [$header xMin]]]
+}
+close $report
+puts [exec cat $build/reports/2_floorplan.rpt]
+
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def
