@@ -133,3 +133,41 @@ the test or run that covers it. Run names are the testbench's plusargs
      - Recounted in the plan. The first synthesis decides, and the planned
        size is corrected if ``WQ_DEPTH`` cannot reach it.
      - First synthesis and first placement (``runs/``)
+
+Findings after the review
+-------------------------
+
+These came from the testbench written against the interface specification,
+and changed the specification rather than the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A cell reaches bank 0 behind a full write queue, and a write reaches
+       bank 0 in every following cycle. Each read of bank 0 needs a free queue
+       entry for the write that it displaces, so the cell is not read until
+       the run of writes ends (31 cycles for a run of 24). The bound of
+       8 + ``WQ_DEPTH`` in R8 does not hold under such a run.
+     - moderate
+     - None in the hardware: a single-port bank that is written in every
+       cycle has no cycle left for a read. The specification states the
+       condition of the bound and that a run of writes to one bank delays
+       its reads until the run ends.
+     - ``test=cut_through`` (bound cases, and the run of writes measured
+       on its own)
+   * - F2
+     - The specification promised that a source stopping within 6 cycles of
+       ``ig_xoff`` loses no cell at the default threshold of 24. With 4 cycles
+       for ``ig_xoff`` to rise, 24 + 4 + 6 = 34 exceeds the window of 32, and
+       one cell of source 7 was dropped.
+     - minor
+     - The promise is 4 cycles at the default threshold, and one cycle less
+       for each step the threshold is raised.
+     - ``test=xoff``

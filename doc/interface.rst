@@ -135,17 +135,30 @@ been granted. ``ig_xoff[s]`` is high while the occupancy is at least
 ``XOFF_THRESHOLD``. It follows the occupancy within 4 cycles: it rises no
 later than 4 cycles after the cell that reaches the threshold is at the pins,
 and falls no later than 4 cycles after the grant that takes the occupancy below
-it. With the default threshold of 24, a source that stops within 6 cycles of
-``ig_xoff`` rising loses no cell to the window.
+it. The window holds 32 sequence numbers, so with the default threshold of
+24 a source that sends a cell in every cycle and stops within 4 cycles of
+``ig_xoff`` rising loses no cell to the window (24 + 4 + 4 = 32). A source
+that needs more time to stop needs a lower threshold, by one for each extra
+cycle.
 
 Latency
 ~~~~~~~
 
 A cell that arrives in sequence at a source with no other cell held, with
 credit available and no other ready source, is at the egress pins 8 cycles
-after it was at the ingress pins, or at most 8 + ``WQ_DEPTH`` cycles when its
-memory bank is busy with queued writes. ``WQ_DEPTH`` is 3, so the bound is 11,
-within the limit of 12 cycles.
+after it was at the ingress pins. When its memory bank is busy with queued
+writes, it waits in the bank's write queue and leaves at most 8 + ``WQ_DEPTH``
+cycles after it was at the pins. ``WQ_DEPTH`` is 3, so the bound is 11, within
+the limit of 12 cycles.
+
+The bound assumes that the writes ahead of the cell are the last ones to its
+bank for a while: no further write reaches the bank from the cycle after the
+cell until the cell has been read. A bank is single-ported, so a read needs a
+free write-queue entry for the write that it displaces. While a cell is
+written to one bank in every cycle and its queue is full, no read of that bank
+can be granted, and the cell waits until a cycle without a write to its bank.
+The fabric's spray spreads consecutive cells over the four banks, so such a
+run is short in practice. The testbench measures it separately.
 
 Head timeout
 ~~~~~~~~~~~~
