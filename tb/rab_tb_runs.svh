@@ -1,0 +1,827 @@
+// Runs of the rab testbench, one task each
+
+  task automatic wait_probe(input int timeout);
+    int waited = 0;
+    while (probe_latency < 0 && waited < timeout) begin
+      @(negedge core_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic idle_latency(input int source, input string what);
+    logic [11:0] seq = model.synced[source] ? model.expected[source] : 12'($urandom_range(0, 4095));
+    probe_source = source;
+    probe_seq = seq;
+    probe_latency = -1;
+    offer(source, seq);
+    wait_probe(40);
+    if (probe_latency < 0) fail($sformatf("%s: source %0d sequence %0d never left", what, source, seq));
+    else begin
+      if (probe_latency > worst_latency) worst_latency = probe_latency;
+      if (probe_latency != LATENCY_IDLE)
+        fail($sformatf("%s: source %0d sequence %0d (bank %0d) took %0d cycles at an idle block, expected %0d",
+                       what, source, seq, seq % 4, probe_latency, LATENCY_IDLE));
+    end
+    probe_source = -1;
+    core_cycles(4);
+  endtask
+
+  // Sustained spray from 32 sources
+  task automatic run_workload();
+    longint start_cycle;
+    longint start_cells;
+    longint permille;
+    watchdog_cycles = 20000;
+    start_run(64, 16);
+
+    spray_on = 1;
+    core_cycles(1000);
+
+    start_cycle = cycle;
+    start_cells = egress_cells;
+    $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
+    core_cycles(4000);
+    permille = (egress_cells - start_cells) * 1000 / (cycle - start_cycle);
+    $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
+    $display("FIGURE egress_permille %0d", permille);
+    $display("spray sources waited %0d times on the window", spray_throttled);
+
+    spray_stop();
+    wait_drained(2000, "workload drain");
+    check_counters("workload");
+    for (int source = 0; source < SOURCES; source++) check_status(source, "workload");
+  endtask
+
+  // One cut-through case behind writes to the probe's bank in every cycle
+  longint worst_sustained = 0;
+
+  task automatic busy_case(input int bank, input int heads, input int after_probe);
+    int busy_sources[6] = '{8, 9, 10, 11, 12, 13};
+    int probe = 31;
+    logic [288:0] stream[$];
+    bit heads_out;
+    int waited;
+    longint last_write;
+
+    // Align the busy heads and the probe with the bank
+    for (int index = 0; index < heads; index++) begin
+      int source = busy_sources[index];
+      while (int'(model.expected[source] % 4) != bank) begin
+        offer(source, model.expected[source]);
+        wait_drained(100, "align");
+      end
+    end
+    while (int'(model.expected[probe] % 4) != bank) begin
+      offer(probe, model.expected[probe]);
+      wait_drained(100, "align");
+    end
+
+    // Stop grants with the traffic manager holding CREDIT_LIMIT cells
+    tm_hold = 1;
+    for (int source = 16; source < 24; source++)
+      for (int step = 0; step < 4; step++) offer(source, 12'(model.expected[source] + 12'(step)));
+    wait_offered();
+    for (waited = 0; waited < 200 && tm_held < 32; waited++) @(negedge core_clk);
+    if (tm_held != 32) fail($sformatf("busy bank %0d: traffic manager holds %0d cells, expected 32", bank, tm_held));
+
+    // Ready heads in the bank, and filler cells that are never heads
+    for (int index = 0; index < heads; index++) offer(busy_sources[index], model.expected[busy_sources[index]]);
+    wait_offered();
+    core_cycles(12);
+    for (int source = 24; source < 31; source++)
+      for (int step = 1; step < WINDOW; step++) begin
+        logic [11:0] seq = 12'(model.expected[source] + 12'(step));
+        if (int'(seq % 4) == bank) stream.push_back({1'b1, make_header(source, seq), random_payload()});
+      end
+
+    // One write to the bank in every cycle; the credits come back from the fourth
+    @(negedge core_clk);
+    #0.01;
+    probe_source = probe;
+    probe_seq = model.expected[probe];
+    probe_latency = -1;
+    heads_out = 0;
+    waited = 0;
+    forever begin
+      ingress_queue.push_back(stream.pop_front());
+      if (waited == 3) tm_hold = 0;
+      waited++;
+      heads_out = 1;
+      for (int index = 0; index < heads; index++)
+        if (model.is_held(busy_sources[index], model.expected[busy_sources[index]])) heads_out = 0;
+      if ((heads_out && waited > 4) || waited > 40) break;
+      @(negedge core_clk);
+      #0.01;
+    end
+    @(negedge core_clk);
+    #0.01;
+    ingress_queue.push_back({1'b1, make_header(probe, probe_seq), random_payload()});
+    for (int step = 0; step < after_probe && stream.size() != 0; step++) begin
+      @(negedge core_clk);
+      #0.01;
+      ingress_queue.push_back(stream.pop_front());
+    end
+    last_write = cycle + 1;
+
+    wait_probe(100);
+    if (probe_latency < 0) fail($sformatf("busy bank %0d: probe never left", bank));
+    else begin
+      string state = heads_out ? "left" : "still ready";
+      $display("busy bank %0d, %0d head(s) %s, %0d writes after the probe: %0d cycles", bank, heads,
+               state, after_probe, probe_latency);
+      if (heads_out && after_probe == 0 && probe_latency > worst_latency) worst_latency = probe_latency;
+      if (heads_out && after_probe != 0 && probe_latency > worst_sustained) worst_sustained = probe_latency;
+      if (heads_out && after_probe == 0 && probe_latency > LATENCY_BUSY)
+        fail($sformatf("busy bank %0d: probe source %0d sequence %0d behind a full write queue took %0d cycles, bound %0d",
+                       bank, probe, probe_seq, probe_latency, LATENCY_BUSY));
+
+      // With more writes behind it the probe waits for the last one, then for the bound
+      if (heads_out && after_probe != 0 && probe_offered_at + probe_latency > last_write + LATENCY_BUSY)
+        fail($sformatf("busy bank %0d: probe source %0d sequence %0d left in cycle %0d, the last write to its bank was at the pins in cycle %0d, bound %0d after it",
+                       bank, probe, probe_seq, probe_offered_at + probe_latency, last_write, LATENCY_BUSY));
+    end
+    probe_source = -1;
+
+    // Close the fillers' gaps so that everything drains
+    wait_offered();
+    for (int source = 24; source < 31; source++)
+      for (int step = 0; step < WINDOW; step++) begin
+        logic [11:0] seq = 12'(model.expected[source] + 12'(step));
+        if (!model.is_held(source, seq)) offer(source, seq);
+      end
+    wait_drained(600, $sformatf("busy bank %0d", bank));
+  endtask
+
+  // Cut-through latency, idle and behind a busy bank
+  task automatic run_cut_through();
+    int heads[3] = '{1, 3, 6};
+    watchdog_cycles = 40000;
+    start_run(64, 16);
+
+    // Idle block, every source and bank
+    for (int round = 0; round < 3; round++)
+      for (int source = 0; source < SOURCES; source++) idle_latency(source, "idle");
+
+    set_priority(31, 3);
+    for (int bank = 0; bank < 4; bank++)
+      foreach (heads[index]) begin
+        busy_case(bank, heads[index], 0);
+        busy_case(bank, heads[index], 24);
+      end
+
+    $display("FIGURE cut_through_cycles %0d", worst_latency);
+    $display("FIGURE cut_through_sustained_cycles %0d", worst_sustained);
+    check_counters("cut-through");
+  endtask
+
+  // Register map, reset values and handshake
+  task automatic run_registers();
+    logic [11:0] rw_registers[5] = '{ADDR_CREDIT_LIMIT, ADDR_XOFF_THRESHOLD, ADDR_HEAD_TIMEOUT,
+                                     ADDR_PRIORITY_LO, ADDR_PRIORITY_HI};
+    logic [11:0] unmapped[14] = '{12'h004, 12'h005, 12'h007, 12'h00a, 12'h00f, 12'h016, 12'h01f,
+                                  12'h040, 12'h041, 12'h100, 12'h420, 12'h800, 12'hfe0, 12'hfff};
+    logic [31:0] value;
+    longint before_request;
+    longint after_ack;
+    watchdog_cycles = 60000;
+    start_run(64, 16);
+
+    // Reset values
+    expect_reg(ADDR_ID, ID_VALUE, "reset value");
+    foreach (rw_registers[index]) expect_reg(rw_registers[index], shadow[rw_registers[index]], "reset value");
+    for (int index = 0; index < 6; index++) expect_reg(ADDR_ACCEPT_COUNT + 12'(index), 32'h0, "reset value");
+    for (int source = 0; source < SOURCES; source++) expect_reg(ADDR_SOURCE_STATUS + 12'(source), 32'h0, "reset value");
+
+    // Read-back of every RW register
+    foreach (rw_registers[index]) begin
+      logic [11:0] address = rw_registers[index];
+      logic [31:0] patterns[3] = '{32'hffff_ffff, 32'h0, $urandom()};
+      foreach (patterns[step]) begin
+        reg_write(address, patterns[step]);
+        expect_reg(address, patterns[step] & field_mask(address), "read-back");
+      end
+    end
+    reg_write(ADDR_CREDIT_LIMIT, 32);
+    reg_write(ADDR_XOFF_THRESHOLD, 24);
+    reg_write(ADDR_HEAD_TIMEOUT, 0);
+    reg_write(ADDR_PRIORITY_LO, 32'h1b1b_e4e4);
+    reg_write(ADDR_PRIORITY_HI, 32'h4e4e_b1b1);
+
+    // Writes to read-only and unmapped addresses
+    reg_write(ADDR_ID, 32'h0);
+    expect_reg(ADDR_ID, ID_VALUE, "write to ID");
+    reg_write(ADDR_SOURCE_STATUS + 12'd3, 32'hffff_ffff);
+    expect_reg(ADDR_SOURCE_STATUS + 12'd3, 32'h0, "write to SOURCE_STATUS");
+    foreach (unmapped[index]) begin
+      reg_write(unmapped[index], $urandom());
+      expect_reg(unmapped[index], 32'h0, "unmapped address");
+    end
+    foreach (rw_registers[index]) expect_reg(rw_registers[index], shadow[rw_registers[index]], "after unmapped writes");
+    for (int index = 0; index < 6; index++) expect_reg(ADDR_ACCEPT_COUNT + 12'(index), 32'h0, "after unmapped writes");
+
+    // Slow host and back-to-back requests
+    host_hold_cycles = 5;
+    expect_reg(ADDR_ID, ID_VALUE, "slow host");
+    reg_write(ADDR_PRIORITY_LO, 32'h0);
+    host_hold_cycles = 0;
+    for (int step = 0; step < 4; step++) expect_reg(ADDR_PRIORITY_LO, 32'h0, "back-to-back");
+    reg_write(ADDR_PRIORITY_HI, 32'h0);
+
+    // Counter events and clear on write
+    for (int step = 0; step < 10; step++) offer(2, 12'(100 + step));
+    wait_drained(300, "counters");
+    offer(2, 12'd50);
+    offer(2, 12'd90);
+    offer(2, 12'd200);
+    wait_drained(100, "counters");
+    check_counters("counters");
+    expect_reg(ADDR_ACCEPT_COUNT, 10, "ACCEPT_COUNT");
+    expect_reg(ADDR_WINDOW_DROP_COUNT, 3, "WINDOW_DROP_COUNT");
+    expect_reg(ADDR_EGRESS_COUNT, 10, "EGRESS_COUNT");
+    reg_write(ADDR_ACCEPT_COUNT, $urandom());
+    model.clear_counter(CNT_ACCEPT);
+    expect_reg(ADDR_ACCEPT_COUNT, 0, "ACCEPT_COUNT cleared");
+    expect_reg(ADDR_EGRESS_COUNT, 10, "EGRESS_COUNT kept");
+    reg_write(ADDR_WINDOW_DROP_COUNT, 32'hffff_ffff);
+    model.clear_counter(CNT_WINDOW);
+    expect_reg(ADDR_WINDOW_DROP_COUNT, 0, "WINDOW_DROP_COUNT cleared");
+    reg_write(ADDR_EGRESS_COUNT, 32'h1);
+    model.clear_counter(CNT_EGRESS);
+    expect_reg(ADDR_EGRESS_COUNT, 0, "EGRESS_COUNT cleared");
+
+    // Duplicate and skip counters, with grants stopped
+    reg_write(ADDR_CREDIT_LIMIT, 0);
+    offer(2, 12'd110);
+    offer(2, 12'd110);
+    offer(2, 12'd112);
+    wait_offered();
+    core_cycles(10);
+    expect_reg(ADDR_DUPLICATE_DROP_COUNT, 1, "DUPLICATE_DROP_COUNT");
+    check_status(2, "one held cell");
+
+    // A write takes effect before its acknowledge
+    reg_write(ADDR_XOFF_THRESHOLD, 2);
+    if (!ig_xoff[2] || xoff_rose_at[2] > host_ack_cycle + XOFF_FOLLOW_CYCLES)
+      fail($sformatf("ig_xoff[2] rose in cycle %0d, XOFF_THRESHOLD 2 was acknowledged in cycle %0d with 2 cells held",
+                     xoff_rose_at[2], host_ack_cycle));
+    if (ig_xoff !== 32'h4) fail($sformatf("ig_xoff %08h, only bit 2 expected", ig_xoff));
+    check_status(2, "at threshold");
+    reg_write(ADDR_XOFF_THRESHOLD, 3);
+    if (ig_xoff[2] || xoff_fell_at[2] > host_ack_cycle + XOFF_FOLLOW_CYCLES)
+      fail($sformatf("ig_xoff[2] fell in cycle %0d, XOFF_THRESHOLD 3 was acknowledged in cycle %0d", xoff_fell_at[2], host_ack_cycle));
+
+    reg_write(ADDR_DUPLICATE_DROP_COUNT, 32'h0);
+    model.clear_counter(CNT_DUPLICATE);
+    expect_reg(ADDR_DUPLICATE_DROP_COUNT, 0, "DUPLICATE_DROP_COUNT cleared");
+    model.timeout_ticks = 1;
+    model.skip_enabled = 1;
+    reg_write(ADDR_HEAD_TIMEOUT, 1);
+    reg_write(ADDR_CREDIT_LIMIT, 32);
+    wait_drained(300, "skip");
+    expect_reg(ADDR_SKIP_COUNT, 1, "SKIP_COUNT");
+    reg_write(ADDR_SKIP_COUNT, 32'h0);
+    model.clear_counter(CNT_SKIP);
+    expect_reg(ADDR_SKIP_COUNT, 0, "SKIP_COUNT cleared");
+    reg_write(ADDR_LATE_COUNT, 32'h0);
+    model.clear_counter(CNT_LATE);
+    expect_reg(ADDR_LATE_COUNT, 0, "LATE_COUNT cleared");
+    reg_write(ADDR_HEAD_TIMEOUT, 0);
+    model.skip_enabled = 0;
+    check_counters("after clears");
+
+    // Clear while a cell is accepted in every cycle
+    spray_on = 1;
+    core_cycles(300);
+    before_request = accept_history[7];
+    reg_write(ADDR_ACCEPT_COUNT, 32'h0);
+    after_ack = model.count[CNT_ACCEPT];
+    spray_stop();
+    wait_drained(2000, "clear in traffic");
+    reg_read(ADDR_ACCEPT_COUNT, value);
+    if (64'(value) > model.count[CNT_ACCEPT] - before_request || 64'(value) < model.count[CNT_ACCEPT] - after_ack)
+      fail($sformatf("ACCEPT_COUNT %0d after a clear in traffic, expected %0d to %0d", value,
+                     model.count[CNT_ACCEPT] - after_ack, model.count[CNT_ACCEPT] - before_request));
+  endtask
+
+  // CREDIT_LIMIT changed in traffic
+  task automatic run_credits();
+    int limits[6] = '{16, 1, 64, 127, 8, 32};
+    watchdog_cycles = 40000;
+    start_run(64, 16);
+
+    spray_on = 1;
+    core_cycles(600);
+    foreach (limits[index]) begin
+      if (limits[index] == 8) tm_latency_spread = 40;
+      reg_write(ADDR_CREDIT_LIMIT, limits[index]);
+      core_cycles(limits[index] == 1 ? 900 : 500);
+    end
+    tm_latency_spread = 0;
+    spray_stop();
+    wait_drained(4000, "credits drain");
+
+    // The block grants up to the limit and no further
+    reg_write(ADDR_CREDIT_LIMIT, 4);
+    tm_hold = 1;
+    for (int step = 0; step < 10; step++) offer(5, 12'(model.expected[5] + 12'(step)));
+    wait_offered();
+    core_cycles(60);
+    if (tm_held != 4) fail($sformatf("limit 4 with credits held back: traffic manager holds %0d cells", tm_held));
+    tm_hold = 0;
+    wait_drained(400, "limit 4");
+
+    // Credits with nothing outstanding are ignored
+    tm_spurious = 6;
+    core_cycles(10);
+    tm_hold = 1;
+    for (int step = 0; step < 10; step++) offer(6, 12'(model.expected[6] + 12'(step)));
+    wait_offered();
+    core_cycles(60);
+    if (tm_held != 4) fail($sformatf("after 6 spare credits: traffic manager holds %0d cells, limit 4", tm_held));
+    tm_hold = 0;
+    wait_drained(400, "spare credits");
+
+    // Limit 0 stops every grant
+    reg_write(ADDR_CREDIT_LIMIT, 0);
+    core_cycles(20);
+    for (int step = 0; step < 6; step++) offer(7, 12'(model.expected[7] + 12'(step)));
+    wait_offered();
+    core_cycles(100);
+    if (model.held_total() != 6) fail($sformatf("limit 0: %0d of 6 cells left the block", 6 - model.held_total()));
+    reg_write(ADDR_CREDIT_LIMIT, 32);
+    wait_drained(400, "limit 0");
+    check_counters("credits");
+  endtask
+
+  // Window, duplicates and accounting
+  task automatic run_window();
+    logic [11:0] base[SOURCES];
+    watchdog_cycles = 40000;
+    start_run(64, 16);
+    reg_write(ADDR_CREDIT_LIMIT, 0);
+
+    // Unsynchronized pairs in consecutive cycles
+    offer(1, 12'd100);
+    offer(1, 12'd140);
+    offer(2, 12'd200);
+    offer(2, 12'd200);
+    offer(3, 12'd300);
+    offer(3, 12'd299);
+    offer(4, 12'd400);
+    offer(4, 12'd431);
+    offer(9, 12'd4095);
+    offer(9, 12'd30);
+
+    // Window edges across the wrap
+    offer(0, 12'd4090);
+    offer_gap(3);
+    offer(0, 12'd25);
+    offer(0, 12'd26);
+    offer(0, 12'd4089);
+    offer(0, 12'd4095);
+    offer(0, 12'd4095);
+    offer_gap(1);
+    offer(0, 12'd4095);
+    offer(0, 12'd4090);
+    offer(0, 12'd2042);
+
+    // Random offers around the edge
+    for (int source = 10; source < 16; source++) begin
+      base[source] = 12'($urandom_range(0, 4095));
+      offer(source, base[source]);
+    end
+    offer_gap(4);
+    for (int step = 0; step < 300; step++) begin
+      int source = $urandom_range(10, 15);
+      int lead = $urandom_range(0, 80) - 40;
+      offer(source, 12'(int'(base[source]) + lead));
+      if ($urandom_range(0, 3) == 0) offer_gap(1);
+    end
+    wait_offered();
+    core_cycles(10);
+    check_counters("window, grants stopped");
+    for (int source = 0; source < 16; source++) check_status(source, "window, grants stopped");
+    for (int source = 0; source < SOURCES; source++)
+      if (ig_xoff[source] !== (model.occupancy[source] >= 24))
+        fail($sformatf("ig_xoff[%0d] is %b with occupancy %0d", source, ig_xoff[source], model.occupancy[source]));
+
+    // Fill every gap, then let it drain
+    for (int source = 0; source < 16; source++)
+      if (model.synced[source])
+        for (int step = 0; step < WINDOW; step++)
+          if (!model.is_held(source, 12'(model.expected[source] + 12'(step)))) offer(source, 12'(model.expected[source] + 12'(step)));
+    wait_offered();
+    reg_write(ADDR_CREDIT_LIMIT, 32);
+    wait_drained(3000, "window drain");
+    check_counters("window, idle");
+
+    // Sequences that have already left
+    offer(0, 12'(model.expected[0] - 12'd1));
+    offer(0, 12'(model.expected[0] - 12'd32));
+    offer(1, 12'(model.expected[1] + 12'd32));
+    offer(1, model.expected[1]);
+    offer(1, model.expected[1]);
+    wait_drained(300, "late offers");
+    check_counters("window, final");
+    for (int source = 0; source < 16; source++) check_status(source, "window, final");
+  endtask
+
+  // Priority, then least recently granted
+  bit priority_watch = 0;
+  int priority_phase = 0;
+  int priority_level[SOURCES];
+  int priority_granted[SOURCES];
+  int priority_remaining[SOURCES];
+
+  always @(posedge core_clk) begin
+    if (checks_on && priority_watch && eg_valid === 1'b1) begin
+      int source;
+      source = int'(eg_hdr[4:0]);
+      for (int other = 0; other < SOURCES; other++) begin
+        if (priority_remaining[other] > 0 && priority_level[other] > priority_level[source])
+          fail($sformatf("priority phase %0d: source %0d (priority %0d) left while source %0d (priority %0d) held %0d ready cells",
+                         priority_phase, source, priority_level[source], other, priority_level[other], priority_remaining[other]));
+        if (priority_remaining[other] > 0 && priority_level[other] == priority_level[source]
+            && priority_granted[other] < priority_granted[source])
+          fail($sformatf("priority phase %0d: source %0d granted %0d times passed source %0d granted %0d times at equal priority %0d",
+                         priority_phase, source, priority_granted[source], other, priority_granted[other], priority_level[source]));
+        if (priority_phase == 0 && priority_remaining[other] > 0 && priority_level[other] == priority_level[source]
+            && priority_granted[other] == priority_granted[source] && other < source)
+          fail($sformatf("priority after reset: source %0d left before source %0d at equal priority %0d",
+                         source, other, priority_level[source]));
+      end
+      priority_granted[source]++;
+      priority_remaining[source]--;
+    end
+  end
+
+  task automatic run_priority();
+    logic [11:0] base[SOURCES];
+    int cells_each = 6;
+    watchdog_cycles = 40000;
+    start_run(64, 16);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      logic [31:0] low = '0;
+      logic [31:0] high = '0;
+
+      for (int source = 0; source < SOURCES; source++) begin
+        priority_level[source] = $urandom_range(0, 3);
+        if (source < 16) low[source*2 +: 2] = 2'(priority_level[source]);
+        else high[(source-16)*2 +: 2] = 2'(priority_level[source]);
+        priority_granted[source] = 0;
+        priority_remaining[source] = cells_each;
+      end
+      reg_write(ADDR_PRIORITY_LO, low);
+      reg_write(ADDR_PRIORITY_HI, high);
+
+      // Fill every source while grants are stopped
+      reg_write(ADDR_CREDIT_LIMIT, 0);
+      for (int source = 0; source < SOURCES; source++)
+        base[source] = model.synced[source] ? model.expected[source] : 12'($urandom_range(0, 4095));
+      for (int step = 0; step < cells_each; step++)
+        for (int source = 0; source < SOURCES; source++) offer(source, 12'(base[source] + 12'(step)));
+      wait_offered();
+      core_cycles(20);
+
+      // Release and follow the order at the pins
+      priority_phase = phase;
+      priority_watch = 1;
+      reg_write(ADDR_CREDIT_LIMIT, 127);
+      wait_drained(1000, "priority drain");
+      priority_watch = 0;
+    end
+    check_counters("priority");
+  endtask
+
+  // Head timeout and the head arriving around it
+  task automatic run_head_timeout();
+    logic [31:0] skips = 0;
+    logic [31:0] drops = 0;
+    logic [31:0] value;
+    int timeout_ticks = 1;
+    watchdog_cycles = 60000;
+    start_run(64, 16);
+    model.skip_enabled = 1;
+    model.skip_prompt = 1;
+    model.timeout_ticks = timeout_ticks;
+    reg_write(ADDR_HEAD_TIMEOUT, timeout_ticks);
+
+    for (int source = 0; source < SOURCES; source++) offer(source, 12'($urandom_range(0, 4095)));
+    wait_drained(200, "synchronize");
+
+    // No head at all: the skip falls between the timeout and one tick more
+    for (int round = 0; round < 4; round++) begin
+      int source = round;
+      logic [11:0] head = model.expected[source];
+      longint offered_at;
+      probe_source = source;
+      probe_seq = 12'(head + 12'd1);
+      probe_latency = -1;
+      offer(source, 12'(head + 12'd1));
+      wait_probe(16 * (timeout_ticks + 1) + 40);
+      offered_at = probe_offered_at;
+      if (probe_latency < 0) fail($sformatf("head timeout: source %0d sequence %0d never left after its head was missing", source, probe_seq));
+      else if (probe_latency < 16 * timeout_ticks || probe_latency > 16 * (timeout_ticks + 1) + 14)
+        fail($sformatf("head timeout %0d ticks: source %0d sequence %0d left %0d cycles after it was offered, expected %0d to %0d",
+                       timeout_ticks, source, probe_seq, probe_latency, 16 * timeout_ticks, 16 * (timeout_ticks + 1) + 14));
+      probe_source = -1;
+      skips++;
+      wait_drained(100, "head timeout");
+    end
+
+    // The head arrives in each cycle around the timeout
+    for (int delay = 0; delay < 48; delay++) begin
+      int source = 4 + delay % 28;
+      logic [11:0] head = model.expected[source];
+      int later = 1 + delay % 3;
+      longint skips_before = model.count[CNT_SKIP];
+      longint dropped_before = model.skipped_heads + model.count[CNT_WINDOW];
+      for (int step = 1; step <= later; step++) offer(source, 12'(head + 12'(step)));
+      offer_gap(delay);
+      offer(source, head);
+      wait_drained(16 * (timeout_ticks + 2) + 80, $sformatf("head %0d cycles after the later cells", delay));
+      reg_read(ADDR_SKIP_COUNT, value);
+      if (value != 32'(model.count[CNT_SKIP]))
+        fail($sformatf("head offered %0d cycles after %0d later cell(s) of source %0d: SKIP_COUNT %0d, expected %0d",
+                       delay, later, source, value, model.count[CNT_SKIP]));
+      if (model.count[CNT_SKIP] != skips_before && model.skipped_heads + model.count[CNT_WINDOW] == dropped_before)
+        fail($sformatf("head %0d of source %0d: skipped but its late head was not dropped", head, source));
+      check_counters($sformatf("head offered %0d cycles after %0d later cell(s) of source %0d", delay, later, source));
+    end
+
+    // Two missing heads in a row and a longer timeout
+    model.timeout_ticks = 3;
+    reg_write(ADDR_HEAD_TIMEOUT, 3);
+    for (int source = 0; source < 4; source++) begin
+      logic [11:0] head = model.expected[source];
+      offer(source, 12'(head + 12'd2));
+      offer(source, 12'(head + 12'd3));
+    end
+    wait_drained(16 * 4 * 2 + 100, "two heads missing");
+    reg_write(ADDR_HEAD_TIMEOUT, 0);
+    check_counters("head timeout");
+  endtask
+
+  // Arms the cell for the first cycle out of reset, on source 31, which the spray leaves alone
+  task automatic arm_leave_cell();
+    spray_sources = 32'h7fff_ffff;
+    probe_source = 31;
+    probe_seq = 12'($urandom_range(0, 4095));
+    probe_latency = -1;
+    leave_entry = {1'b1, make_header(31, probe_seq), random_payload()};
+    leave_pending = 1;
+  endtask
+
+  task automatic check_leave_cell(input string what);
+    if (leave_pending) fail($sformatf("%s: no cycle out of reset was seen for the first-cycle cell", what));
+    else if (probe_latency < 0)
+      fail($sformatf("%s: source 31 sequence %0d, offered in the first cycle with ig_xoff low (cycle %0d), never left",
+                     what, probe_seq, probe_offered_at));
+    else if (probe_offered_at != core_left_reset_at)
+      fail($sformatf("%s: first-cycle cell offered in cycle %0d, the block left reset in cycle %0d", what, probe_offered_at, core_left_reset_at));
+    probe_source = -1;
+    leave_pending = 0;
+  endtask
+
+  // Core reset alone in traffic
+  task automatic run_core_reset();
+    logic [31:0] value;
+    bit done;
+    watchdog_cycles = 40000;
+    start_run(64, 16);
+    tm_credit_in_reset = 1;
+    spray_in_reset = 1;
+
+    for (int round = 0; round < 3; round++) begin
+      longint left_at;
+      reg_write(ADDR_CREDIT_LIMIT, 40);
+      reg_write(ADDR_PRIORITY_LO, 32'h1234_5678);
+      spray_on = 1;
+      core_cycles(400 + $urandom_range(0, 40));
+
+      // A request raised just before or during the reset waits for the core
+      arm_leave_cell();
+      fork
+        begin
+          if (round == 0) core_cycles(3);
+          pulse_core_reset(CORE_RESET_MIN);
+        end
+        begin
+          if (round == 1) core_cycles(10);
+          if (round == 2) core_cycles(CORE_RESET_MIN - 2);
+          host_ack_bound = 200;
+          reg_access(1'b1, ADDR_XOFF_THRESHOLD, 32'd20 + 32'(round), value, done);
+          host_ack_bound = ACK_CYCLES;
+          if (done) shadow[ADDR_XOFF_THRESHOLD] = 32'd20 + 32'(round);
+          if (core_left_reset_at < 0 || host_ack_cycle < core_left_reset_at)
+            fail($sformatf("core reset %0d: register write acknowledged in cycle %0d, before the core left reset", round, host_ack_cycle));
+          else if (host_ack_cycle - core_left_reset_at > (ACK_AFTER_CORE_RESET * 5.0) / period_ns + 1)
+            fail($sformatf("core reset %0d: reg_ack %0d core cycles after the core left reset, bound 16 cfg_clk cycles",
+                           round, host_ack_cycle - core_left_reset_at));
+        end
+      join
+      left_at = core_left_reset_at;
+
+      // Cells lost in the reset leave holes in each source's sequence, which only the head timeout closes
+      tm_hold = 1;
+      model.timeout_ticks = 2;
+      model.skip_enabled = 1;
+      reg_write(ADDR_HEAD_TIMEOUT, 2);
+
+      // With credits held back the block grants exactly up to the limit: the count restarted at 0
+      core_cycles(150);
+      if (tm_held != 32 && model.ready_cells() != 0)
+        fail($sformatf("core reset %0d: traffic manager holds %0d cells after the reset with %0d cells ready, expected 32",
+                       round, tm_held, model.ready_cells()));
+      tm_hold = 0;
+      core_cycles(300);
+      spray_stop();
+      wait_drained(3000, $sformatf("core reset %0d", round));
+      reg_write(ADDR_HEAD_TIMEOUT, 0);
+      model.skip_enabled = 0;
+      check_leave_cell($sformatf("core reset %0d", round));
+
+      expect_reg(ADDR_XOFF_THRESHOLD, 32'd20 + 32'(round), "write during core reset");
+      expect_reg(ADDR_CREDIT_LIMIT, 32, "CREDIT_LIMIT after core reset");
+      expect_reg(ADDR_PRIORITY_LO, 0, "PRIORITY_LO after core reset");
+      check_counters($sformatf("core reset %0d", round));
+      for (int source = 0; source < SOURCES; source += 5) check_status(source, "after core reset");
+    end
+  endtask
+
+  // Register port reset alone, in traffic and in each cycle of a transfer
+  task automatic run_cfg_reset();
+    logic [31:0] value;
+    bit done;
+    longint egress_before;
+    watchdog_cycles = 60000;
+    start_run(64, 16);
+    spray_on = 1;
+    core_cycles(200);
+
+    for (int offset = 0; offset < 22; offset++) begin
+      logic [31:0] old_value = shadow[ADDR_PRIORITY_HI];
+      logic [31:0] new_value = $urandom();
+      bit is_write = offset % 3 != 2;
+      egress_before = egress_cells;
+
+      fork
+        reg_access(is_write, is_write ? ADDR_PRIORITY_HI : ADDR_ACCEPT_COUNT, new_value, value, done);
+        begin
+          repeat (offset) @(negedge cfg_clk);
+          @(negedge cfg_clk);
+          cfg_rst_n <= 1'b0;
+          host_abort = 1;
+          reg_req <= 1'b0;
+          repeat (CFG_RESET_MIN) @(negedge cfg_clk);
+          cfg_rst_n <= 1'b1;
+        end
+      join
+      host_abort = 0;
+
+      // An access in the first cycle after the reset ends
+      host_ack_bound = ACK_CYCLES + 12;
+      reg_read(ADDR_PRIORITY_HI, value);
+      host_ack_bound = ACK_CYCLES;
+      if (is_write && value !== old_value && value !== new_value)
+        fail($sformatf("cfg reset %0d cycles into a write: PRIORITY_HI reads %08h, expected %08h or %08h",
+                       offset, value, old_value, new_value));
+      if (!is_write && value !== old_value)
+        fail($sformatf("cfg reset %0d cycles into a read: PRIORITY_HI reads %08h, expected %08h", offset, value, old_value));
+      shadow[ADDR_PRIORITY_HI] = value;
+      new_value = $urandom();
+      reg_write(ADDR_PRIORITY_HI, new_value);
+      expect_reg(ADDR_PRIORITY_HI, new_value, "after cfg reset");
+      if (egress_cells == egress_before) fail($sformatf("cfg reset %0d: no cell left the block meanwhile", offset));
+    end
+
+    spray_stop();
+    wait_drained(3000, "cfg reset drain");
+    check_counters("cfg reset");
+  endtask
+
+  // Both resets at their minimum length, and XOFF
+  task automatic run_both_resets();
+    watchdog_cycles = 40000;
+
+    // First reset from whatever state the block starts in
+    spray_init(1);
+    shadow_reset();
+    fork
+      reset_both(CORE_RESET_MIN, CFG_RESET_MIN);
+      begin
+        @(posedge cfg_rst_n);
+        @(negedge cfg_clk);
+        host_ack_bound = ACK_CYCLES + 12;
+        expect_reg(ADDR_ID, ID_VALUE, "first access after both resets");
+        host_ack_bound = ACK_CYCLES;
+      end
+    join
+    expect_reg(ADDR_CREDIT_LIMIT, 32, "after both resets");
+    expect_reg(ADDR_XOFF_THRESHOLD, 24, "after both resets");
+    expect_reg(ADDR_ACCEPT_COUNT, 0, "after both resets");
+
+    // Both again in traffic
+    tm_credit_in_reset = 1;
+    spray_in_reset = 1;
+    spray_on = 1;
+    core_cycles(400);
+    reg_write(ADDR_XOFF_THRESHOLD, 30);
+    arm_leave_cell();
+    fork
+      reset_both(CORE_RESET_MIN, CFG_RESET_MIN);
+      begin
+        @(posedge cfg_rst_n);
+        @(negedge cfg_clk);
+        host_ack_bound = ACK_CYCLES + 12;
+        expect_reg(ADDR_XOFF_THRESHOLD, 24, "first access after both resets in traffic");
+        host_ack_bound = ACK_CYCLES;
+      end
+    join
+    model.timeout_ticks = 2;
+    model.skip_enabled = 1;
+    reg_write(ADDR_HEAD_TIMEOUT, 2);
+    core_cycles(400);
+    spray_stop();
+    wait_drained(3000, "both resets");
+    reg_write(ADDR_HEAD_TIMEOUT, 0);
+    model.skip_enabled = 0;
+    check_leave_cell("both resets");
+    check_counters("both resets");
+  endtask
+
+  // XOFF threshold, and a source that obeys it
+  task automatic run_xoff();
+    int source = 7;
+    watchdog_cycles = 20000;
+    start_run(64, 16);
+
+    // XOFF rises within 4 cycles of the cell that reaches the threshold, and not before
+    reg_write(ADDR_XOFF_THRESHOLD, 5);
+    reg_write(ADDR_CREDIT_LIMIT, 0);
+    probe_source = source;
+    probe_seq = 12'(model.expected[source] + 12'd4);
+    for (int step = 0; step < 5; step++) begin
+      offer(source, 12'(model.expected[source] + 12'(step)));
+      offer_gap(6);
+    end
+    wait_offered();
+    core_cycles(4);
+    if (!ig_xoff[source] || xoff_rose_at[source] <= probe_offered_at || xoff_rose_at[source] > probe_offered_at + XOFF_FOLLOW_CYCLES)
+      fail($sformatf("ig_xoff[%0d] rose in cycle %0d, the fifth cell at threshold 5 was at the pins in cycle %0d",
+                     source, xoff_rose_at[source], probe_offered_at));
+    probe_source = -1;
+
+    // One grant takes the occupancy below the threshold
+    tm_hold = 1;
+    reg_write(ADDR_CREDIT_LIMIT, 1);
+    while (model.occupancy[source] == 5) @(negedge core_clk);
+    core_cycles(XOFF_FOLLOW_CYCLES + 2);
+    if (ig_xoff[source] || xoff_fell_at[source] > last_egress_cycle + XOFF_FOLLOW_CYCLES)
+      fail($sformatf("ig_xoff[%0d] fell in cycle %0d, the cell that left the threshold was at the egress pins in cycle %0d",
+                     source, xoff_fell_at[source], last_egress_cycle));
+    tm_hold = 0;
+    reg_write(ADDR_CREDIT_LIMIT, 32);
+    wait_drained(300, "xoff threshold");
+
+    // A source that stops within 4 cycles of ig_xoff rising loses no cell, and two cycles more need 2 less
+    reg_write(ADDR_CREDIT_LIMIT, 0);
+    reg_write(ADDR_WINDOW_DROP_COUNT, 0);
+    model.clear_counter(CNT_WINDOW);
+    for (int round = 0; round < 2; round++) begin
+      int threshold = round == 0 ? 24 : 22;
+      int stop_cycles = round == 0 ? 4 : 6;
+      int sent = 0;
+      longint risen = -1;
+      logic [11:0] first;
+      source = 7 + round;
+      first = model.synced[source] ? model.expected[source] : 12'($urandom_range(0, 4095));
+      reg_write(ADDR_XOFF_THRESHOLD, threshold);
+
+      // Each cell is queued one cycle ahead of the cycle in which it is at the pins
+      forever begin
+        @(negedge core_clk);
+        #0.01;
+        if (ig_xoff[source] && risen < 0) risen = cycle;
+        if (risen >= 0 && cycle + 1 > risen + stop_cycles - 1) break;
+        ingress_queue.push_back({1'b1, make_header(source, 12'(first + 12'(sent))), random_payload()});
+        sent++;
+      end
+      wait_offered();
+      core_cycles(10);
+      $display("xoff threshold %0d, stop within %0d cycles: %0d cells sent, %0d held", threshold, stop_cycles,
+               sent, model.occupancy[source]);
+      expect_reg(ADDR_WINDOW_DROP_COUNT, 32'(model.count[CNT_WINDOW]), "window drops after stopping on ig_xoff");
+      if (model.count[CNT_WINDOW] != 0)
+        fail($sformatf("source %0d at threshold %0d stopping %0d cycles after ig_xoff rose in cycle %0d lost %0d cell(s) to the window",
+                       source, threshold, stop_cycles, risen, model.count[CNT_WINDOW]));
+    end
+    reg_write(ADDR_XOFF_THRESHOLD, 24);
+    reg_write(ADDR_CREDIT_LIMIT, 32);
+    for (source = 7; source < 9; source++)
+      for (int step = 0; step < WINDOW; step++)
+        if (!model.is_held(source, 12'(model.expected[source] + 12'(step)))) offer(source, 12'(model.expected[source] + 12'(step)));
+    wait_drained(500, "xoff window");
+    check_counters("xoff");
+  endtask
