@@ -17,7 +17,7 @@ log = > $(B)/logs/$(1).log 2>&1 || { tail -40 $(B)/logs/$(1).log; exit 1; }
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route eco finish views images signoff checks gate-report scan-shift \
+.PHONY: all synth floorplan place cts route eco finish views images signoff checks gate-report scan-shift xcheck \
         ci ci-flow early equiv model bench clean FORCE
 
 all: finish
@@ -99,7 +99,11 @@ signoff: finish
 	signoff run $(CONFIG) -j $(THREADS)
 	$(MAKE) checks
 
-checks: scan-shift gate-report
+checks: scan-shift gate-report xcheck
+
+# Four-state run: no control output unknown after reset
+xcheck:
+	tools/xcheck/xcheck.sh build/xcheck
 
 scan-shift: $(B)/final.gds
 	$(call scan_shift,$(B)/scan_shift,$(B)/final.v,$(B)/scan_chains.txt)

@@ -141,6 +141,14 @@ it. The window holds 32 sequence numbers, so with the default threshold of
 that needs more time to stop needs a lower threshold, by one for each extra
 cycle.
 
+Note that the occupancy counts cells, while the window counts sequence
+numbers. A source whose cells arrive far out of order can hold few cells and
+still run out of window: with E[s] missing and E[s] + 1 to E[s] + 15 held,
+the occupancy is 15, yet E[s] + 32 is dropped. XOFF protects the window only
+when the source keeps its displacement small, and the fabric must never put a
+cell 32 or more places ahead of the oldest cell of its source that has not
+left the block.
+
 Latency
 ~~~~~~~
 
