@@ -57,12 +57,19 @@ set_input_delay {*}$cfg -min 0 $request
 set_output_delay {*}$cfg -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$cfg -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Scan outputs
+# The cfg_clk registers always form scan chain 15, so test_so[15] follows a cfg_clk register in functional
+# operation and takes the register port budget.
+set_output_delay {*}$cfg -max 2500 [get_ports {test_so[15]}]
+set_output_delay {*}$cfg -min 0 [get_ports {test_so[15]}]
+
+# Scan outputs (south, core_clk)
 # test_so is read by the tester in shift only, but in functional operation it still follows the last register of
-# each chain. It gets the egress budget on core_clk, so it stays timed without an exception. Chain ends on cfg_clk
-# fall under the crossing bound below.
-set_output_delay {*}$core -max 425 [get_ports {test_so[*]}]
-set_output_delay {*}$core -min 0 [get_ports {test_so[*]}]
+# each chain. Chains 0 to 14 end on core_clk registers and get the egress budget, so they stay timed without an
+# exception. Chain 15 is on cfg_clk with the register port.
+set scan_outputs [get_ports {test_so[0] test_so[1] test_so[2] test_so[3] test_so[4] test_so[5] test_so[6] test_so[7]
+  test_so[8] test_so[9] test_so[10] test_so[11] test_so[12] test_so[13] test_so[14]}]
+set_output_delay {*}$core -max 425 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
 
 # Handshake between cfg_clk and core_clk
 # The request and acknowledge levels pass two-flop synchronizers, and the address, write data and read data stay

@@ -10,6 +10,7 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 # First placement for the scan order
 global_placement -density $place_density
 source flow/scan_stitch.tcl
+source flow/pin_order.tcl
 
 # Timing-driven placement
 # The register read mux and the state and arbiter cones overflowed the first global

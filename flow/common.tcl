@@ -8,12 +8,21 @@ file mkdir $build $build/reports
 
 source flow/settings.tcl
 
-# Liberty at SS (setup and hold) and FF (hold)
-# The macros have a single typical view in ns. They are read after the cells,
-# whose first file sets the units to ps and fF, and serve both corners.
+# Liberty by corner
+# SS times setup and hold, FF hold and TT power. RAB_CORNERS can name fewer, because
+# a timing view is written with its own corner alone. The macros have a single
+# typical view in ns. They are read after the cells, whose first file sets the units
+# to ps and fF, and serve every corner.
+set corners [expr {[info exists ::env(RAB_CORNERS)] ? $::env(RAB_CORNERS) : "ss ff"}]
+foreach corner $corners {
+  if {$corner ni {ss tt ff}} {
+    error "RAB_CORNERS names $corner, which is none of ss, tt and ff"
+  }
+}
 source $platform/liberty_suppressions.tcl
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [string toupper $corner]
   foreach vt {LVT RVT SLVT} {
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
@@ -27,8 +36,10 @@ foreach {corner tag} {ss SS ff FF} {
 }
 
 # Cells kept out of repair
-# The fractional drive strengths crowd the pins on M1, as in synthesis.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+# The fractional drive strengths crowd the pins on M1, as in synthesis. Scan flops
+# stay LVT, because timing-driven placement and repair otherwise size most of them
+# down to RVT and some up to SLVT.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL}
 
 proc read_technology {} {
   global platform

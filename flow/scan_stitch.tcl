@@ -110,9 +110,35 @@ foreach inst $flops {
 }
 puts "scan stitch: [llength $flops] scan flops in [dict size $regions] clock regions, [dict size $first_stages] synchronizer first stages"
 
+# Register port chain
+# The cfg_clk registers form one chain, and it always takes index $cfg_scan_chain so
+# that the functional constraints can time its scan output on cfg_clk.
+proc reaches_port {source port} {
+  set inst [[ord::get_db_block] findInst $source]
+  if {$inst eq "NULL"} {
+    return [expr {$source eq $port}]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [clock_source [$iterm getNet]] eq $port} {
+      return 1
+    }
+  }
+  return 0
+}
+set cfg_regions {}
+dict for {region domain} $domains {
+  if {[reaches_port $domain cfg_clk]} {
+    lappend cfg_regions $region
+  }
+}
+if {[llength $cfg_regions] != 1} {
+  error "expected one clock region on cfg_clk, found [llength $cfg_regions]"
+}
+set cfg_region [lindex $cfg_regions 0]
+
 # Chains per region
-# Every region gets one chain, and each further chain goes to the region whose chains
-# are then the longest.
+# Every region gets one chain, and each further chain goes to the core_clk region
+# whose chains are then the longest.
 set chain_counts {}
 dict for {region members} $regions {
   dict set chain_counts $region 1
@@ -125,7 +151,7 @@ for {set spare [expr {$scan_chain_count - [dict size $regions]}]} {$spare > 0} {
   set longest_length 0
   dict for {region members} $regions {
     set length [expr {double([llength $members]) / [dict get $chain_counts $region]}]
-    if {$length > $longest_length} {
+    if {$region ne $cfg_region && $length > $longest_length} {
       set longest $region
       set longest_length $length
     }
@@ -134,14 +160,34 @@ for {set spare [expr {$scan_chain_count - [dict size $regions]}]} {$spare > 0} {
 }
 
 # Order by location
-# A region is cut into as many vertical strips as it has chains. Each strip is walked
-# in bands of 5.4 um from south to north, alternating west to east and east to west.
+# A region is cut into as many vertical strips as it has chains. A chain runs north
+# through the west half of its strip and back south through the east half, in bands
+# of 5.4 um that alternate between eastward and westward. Both of its ends are then
+# at the south, near the scan pins.
 proc location {inst} {
   global dbu
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
-set band_height 5.4
+
+proc band_walk {members northward} {
+  set band_height 5.4
+  set bands {}
+  foreach member $members {
+    dict lappend bands [expr {int([lindex $member 2] / $band_height)}] $member
+  }
+  set order {}
+  set westward 0
+  foreach band [lsort -integer [expr {$northward ? "-increasing" : "-decreasing"}] [dict keys $bands]] {
+    set direction [expr {$westward ? "-decreasing" : "-increasing"}]
+    foreach member [lsort -real $direction -index 1 [dict get $bands $band]] {
+      lappend order [lindex $member 0]
+    }
+    set westward [expr {!$westward}]
+  }
+  return $order
+}
+
 set chains {}
 dict for {region members} $regions {
   set located [lsort -real -index 1 [lmap inst $members {list $inst {*}[location $inst]}]]
@@ -149,19 +195,9 @@ dict for {region members} $regions {
   set size [expr {int(ceil(double([llength $located]) / $count))}]
   for {set strip 0} {$strip < $count} {incr strip} {
     set strip_members [lrange $located [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-    set bands {}
-    foreach member $strip_members {
-      dict lappend bands [expr {int([lindex $member 2] / $band_height)}] $member
-    }
-    set order {}
-    set westward 0
-    foreach band [lsort -integer [dict keys $bands]] {
-      set direction [expr {$westward ? "-decreasing" : "-increasing"}]
-      foreach member [lsort -real $direction -index 1 [dict get $bands $band]] {
-        lappend order [lindex $member 0]
-      }
-      set westward [expr {!$westward}]
-    }
+    set half [expr {([llength $strip_members] + 1) / 2}]
+    set order [concat [band_walk [lrange $strip_members 0 [expr {$half - 1}]] 1] \
+                      [band_walk [lrange $strip_members $half end] 0]]
 
     # Move the last flop that is no synchronizer first stage to the end of the chain.
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
@@ -177,9 +213,28 @@ dict for {region members} $regions {
   }
 }
 
+# Chain numbers
+# The core_clk chains are numbered from west to east by their first flop, around the
+# index of the cfg_clk chain.
+set chains [lsort -command {apply {{a b} {
+  expr {[lindex [location [lindex $a 1 0]] 0] < [lindex [location [lindex $b 1 0]] 0] ? -1 : 1}
+}}} $chains]
+set numbered {}
+set index 0
+foreach chain $chains {
+  if {[lindex $chain 0] eq $cfg_region} {
+    dict set numbered $cfg_scan_chain $chain
+    continue
+  }
+  if {$index == $cfg_scan_chain} {
+    incr index
+  }
+  dict set numbered $index $chain
+  incr index
+}
+
 # Connections
-# Chains are numbered from west to east by their first flop. SDFH has only QN, so each
-# stage inverts the shifted bit.
+# SDFH has only QN, so each stage inverts the shifted bit.
 proc port_net {name} {
   set block [ord::get_db_block]
   set port [$block findBTerm $name]
@@ -204,15 +259,11 @@ proc flop_output {inst} {
   return $net
 }
 
-set chains [lsort -command {apply {{a b} {
-  expr {[lindex [location [lindex $a 1 0]] 0] < [lindex [location [lindex $b 1 0]] 0] ? -1 : 1}
-}}} $chains]
 set enable [port_net test_se]
 set chain_file [open $build/scan_chains.txt w]
 puts $chain_file "# chain scan_in scan_out clock_region length, then its flops from scan_in to scan_out"
-set index 0
-foreach chain $chains {
-  lassign $chain region order
+foreach index [lsort -integer [dict keys $numbered]] {
+  lassign [dict get $numbered $index] region order
   set previous [port_net "test_si\[$index\]"]
   foreach inst $order {
     [$inst findITerm SI] connect $previous
@@ -238,6 +289,57 @@ foreach chain $chains {
     puts $chain_file "  [string map {\\ {}} [$inst getName]]"
   }
   puts [format "scan stitch: chain %2d %-36s %5d flops" $index $region [llength $order]]
-  incr index
 }
 close $chain_file
+
+# Scan pins
+# The scan ports were placed before the chains existed. Each now moves to the south
+# edge below its end of the chain, on an M5 track and at least $scan_pin_pitch from
+# every other pin there.
+set die [$block getDieArea]
+set pin_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
+set tracks [[$block findTrackGrid $pin_layer] getGridX]
+set track_origin [expr {[lindex $tracks 0] / double($dbu)}]
+set track_step [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double($dbu)}]
+set taken {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^test_s[io]\[} [$bterm getName]]} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    if {[$box yMin] <= [$die yMin]} {
+      lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+set wanted {}
+dict for {index chain} $numbered {
+  set order [lindex $chain 1]
+  lappend wanted [list "test_si\[$index\]" [lindex [location [lindex $order 0]] 0]]
+  lappend wanted [list "test_so\[$index\]" [lindex [location [lindex $order end]] 0]]
+}
+set left [expr {[$die xMin] / double($dbu) + $core_margin}]
+set right [expr {[$die xMax] / double($dbu) - $core_margin}]
+set previous [expr {$left - $scan_pin_pitch}]
+foreach pin [lsort -real -index 1 $wanted] {
+  lassign $pin name x
+  set x [expr {max($x, $previous + $scan_pin_pitch)}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach other $taken {
+      if {abs($other - $x) < $scan_pin_pitch} {
+        set x [expr {$other + $scan_pin_pitch}]
+        set moved 1
+      }
+    }
+  }
+  set x [expr {$track_origin + ceil(($x - $track_origin) / $track_step - 1e-6) * $track_step}]
+  if {$x > $right} {
+    error "no room for $name on the south edge"
+  }
+  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -pin_size {0.024 0.084} \
+    -force_to_die_boundary
+  set previous $x
+}

@@ -1,4 +1,4 @@
-# Scan swap: every DFFHQNx<n> becomes SDFHx<n> of the same Vt
+# Scan swap: every DFFHQNx<n> becomes the LVT SDFHx<n>
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -7,13 +7,13 @@ set plain {}
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_\w+$} [$master getName] -> drive]} {
     if {[string match DFF* [$master getName]]} {
       dict incr plain [$master getName]
     }
     continue
   }
-  set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set twin [$db findMaster SDFHx${drive}_ASAP7_75t_L]
 
   # odb refuses a master swap when the pin lists differ, so the flop is rebuilt
   # under its own name and takes over its clock, data and output nets.

@@ -18,6 +18,8 @@ set pin_layer_vertical M5
 
 # Scan
 set scan_chain_count 16
+set cfg_scan_chain 15
+set scan_pin_pitch 0.432
 
 # Placement
 set place_density 0.60

@@ -403,6 +403,29 @@ def check_chains(design, masters, settings, chain_path, checker):
     checker.check(not problems, "clock region", "; ".join(problems[:4]) or
                   "each chain in one clock region, none ends on a synchronizer first stage")
 
+    cfg_index = int(settings["cfg_scan_chain"])
+    cfg_clock = pin_net.get("cfg_clk")
+
+    def on_cfg_clock(flop):
+        source = domain(through_repeaters(net_of.get((flop, "CLK"))))
+        if source == "PIN cfg_clk":
+            return True
+        if source not in components:
+            return False
+        inputs = masters[components[source]["master"]]["inputs"]
+        return any(through_repeaters(net_of.get((source, pin))) == "PIN cfg_clk" or
+                   net_of.get((source, pin)) == cfg_clock for pin in inputs)
+
+    cfg_chains = [index for index, chain in enumerate(chains) if chain and on_cfg_clock(chain[0])]
+    checker.check(cfg_chains == [cfg_index], "cfg chain", "cfg_clk registers on chain %d (expected %d only)" % (
+        cfg_chains[0], cfg_index) if len(cfg_chains) == 1 else "cfg_clk registers on chains %s, expected %d only" % (
+        cfg_chains or "none", cfg_index))
+
+    other_vt = sorted(flop for flop in scan_flops if not components[flop]["master"].endswith("_ASAP7_75t_L"))
+    checker.check(not other_vt, "scan vt", "%d of %d scan flops not LVT%s" % (
+        len(other_vt), len(scan_flops), (", first %s (%s)" % (other_vt[0], components[other_vt[0]]["master"]))
+        if other_vt else ""))
+
     listed = read_chain_file(chain_path) if os.path.exists(chain_path) else []
     same = [entry["flops"] for entry in listed] == chains
     checker.check(same, "chain list", "%s matches the layout" % chain_path if same else
