@@ -115,15 +115,9 @@ gate-report: $(B)/final.gds
 	python3 scripts/check_clock_targets.py --reports $(B)/reports
 
 # Models and testbench
-MODELS := $(patsubst model/%.m,build/model/%,$(wildcard model/*.m))
+include model/model.mk
 
-model: $(MODELS)
-	@for model in $(MODELS); do echo "== $$model"; timeout 300 $$model || exit 1; done
-
-build/model/%: model/%.m
-	@mkdir -p build/model
-	rumur --threads $(THREADS) --output $@.c $<
-	cc -O2 -mcx16 -pthread -o $@ $@.c
+model: model-check model-faults
 
 # The bench runs in the simulator and in Verilator, which sign-off uses.
 bench:
@@ -132,6 +126,6 @@ bench:
 	python3 scripts/bench_verilator.py --threads $(THREADS)
 
 clean:
-	rm -rf $(B) build/model
+	rm -rf $(B) $(MODEL_DIR)
 
 FORCE:

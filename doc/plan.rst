@@ -153,3 +153,46 @@ The power grid has M1 and M2 rails, M5 and M6 straps that cross the macros'
 M4 supply rails, and M7 straps that are the block's supply pins. Static IR
 drop is held to 2% per rail with 5 mW per payload macro and 1.5 mW per header
 macro.
+
+Ordering model check
+--------------------
+
+The ordering rules and the pipeline that reads E and the valid bitmap in
+cycles 1 and 3 and writes them in cycles 2 and 4 were model-checked in Murphi
+before the RTL was written (``model/``, ``make model``, outside CI). The
+message model lets accepted cells land in any order and treats a write into a
+valid slot as an error. The pipeline model steps the plan's stages cycle by
+cycle, with the window check split over stages 1 and 2, a write queue per
+bank with reads first, the bank mask, the ready look-ahead, the head timer
+and its hold, the late check and the synchronized bit. Both run at the
+smallest sizes at which requests collide (two sources, windows of 2 and 4,
+one or two banks, queue depths 1 and 2). The pipeline model at a window of 4
+did not finish within the five-minute limit and was cut down to 2. Priority,
+XOFF, the credit counter (modelled as a per-cycle permission), the egress
+stages after the read and the register port are left out.
+
+Each guard was removed in turn, and each removal gives a counterexample,
+which the testbench covers (``tests/cases/``):
+
+- Without the timer hold, a head cell that is being written while the timer
+  expires lands in the slot of the next lap (design review R1). The late
+  check alone does not mend this, because the skip moves E on the same edge
+  as the write passes its check.
+- Without the stage-1 bypass of E, a second cell of an unsynchronized source
+  one cycle behind the first also synchronizes the source and overwrites the
+  first one's slot.
+- Without the compare against the decision stage, a duplicate one cycle
+  behind its original is accepted.
+- Without the bank mask, a bank's write queue overflows at depth 2.
+- A read three cycles after its grant lets the next lap overwrite the slot.
+  Two cycles still pass, so the plan's one cycle leaves one cycle of margin.
+
+The model settles these points of the design. The timer holds while E[s]
+matches the cell being looked up, the cell in the decision stage or any
+write-queue entry. A skip needs a later cell whose valid bit is set, so
+cells still queued do not count. E advances, the valid bit clears and the
+occupancy drops on the edge that loads the grant, so the read in the next
+cycle uses the address registered with the grant. With the hold in place
+the late check never fires, and its removal leaves the state count
+unchanged. It is kept as the second guard that the plan asks for, and
+``LATE_COUNT`` is expected to stay 0.
