@@ -129,6 +129,30 @@ variation on cells and nets and 10% on the macros, which have a typical view
 only. Hold is also timed at FF, and power at TT. Port delays count from the
 mean clock arrival at the registers.
 
+Size and outline
+----------------
+
+The first synthesis at ``WQ_DEPTH`` = 3 gave 45,289 cells and 9,452 flops,
+with 6,376 um2 of cells and 12,577 um2 of macros. The plan's first estimate
+(31,000 cells, 10,650 flops) was short in logic, and is replaced by these
+figures. Taps, the scan-enable tree and repair bring the placed count to
+about 50,000 before the clock tree, so ``WQ_DEPTH`` stays at 3.
+
+The outline follows from the synthesized area at 52% starting utilization,
+with a core 1.4 times as wide as tall:
+
+.. code-block:: text
+
+   core area  = (6,376 + 12,577) / 0.52  = 36,448 um2
+   height     = sqrt(36,448 / 1.4)       = 161.4 um  ->  162.0 um (rows)
+   width      = 1.4 x height             = 225.9 um  ->  225.1 um (sites)
+
+The die adds a margin of 2.16 um on every side, for 229.4 by 166.3 um. The
+macro row takes 84 um of the 162 um height, which leaves a logic band of
+78 um. Each bank takes 33.25 um of payload macro, a channel of about 10 um
+and 8.36 um of header macro, so the four banks fill the width with the
+remaining space shared out between the banks.
+
 Floorplan
 ---------
 
