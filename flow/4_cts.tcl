@@ -206,7 +206,9 @@ foreach entry $macro_leaves {
 # Branch balance
 # Each branch is timed by the mean late arrival at its sinks, macro clock pins
 # included. A branch that is early gets a delay buffer ahead of its gate (or of the
-# free branch driver), so the gate keeps its own lead over its leaves.
+# free branch driver), so the gate keeps its own lead over its leaves. The register
+# port tree is brought to the same arrival, because in shift both trees run on
+# scan_clk and its crossings into the core then have a hold check.
 proc branch_arrival {net} {
   set sum 0.0
   set sinks [clock_fanout $net]
@@ -223,6 +225,9 @@ foreach gate $gates {
 if {$free_net ne ""} {
   lappend branches [list clk_free [iterm_name [$free_driver findITerm A]] [$block findNet $free_net]]
 }
+if {[llength [clock_fanout $register_port_clock]] > 0} {
+  lappend branches [list cfg_clk "" $register_port_clock]
+}
 
 # The target is the latest branch as built, and it never moves, so that a branch
 # that overshoots by one buffer does not pull the others after it.
@@ -232,17 +237,25 @@ foreach branch $branches {
   lassign $branch name pin net
   set target [expr {max($target, [branch_arrival $net])}]
 }
-for {set round 0} {$round < 16} {incr round} {
+for {set round 0} {$round < 24} {incr round} {
   set added 0
   foreach branch $branches {
     lassign $branch name pin net
-    if {$target - [branch_arrival $net] > $balance_tolerance} {
+    if {$target - [branch_arrival $net] <= $balance_tolerance} {
+      continue
+    }
+    if {$pin eq ""} {
+      set driver [[$net getFirstOutput] getInst]
+      insert_buffer -net [$net getName] -buffer_cell $delay_cell -location [inst_center $driver] \
+        -buffer_name clk_balance -net_name clk_balance
+    } else {
       set inst [[[ord::get_db_block] findITerm $pin] getInst]
       insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell -location [inst_center $inst] \
         -buffer_name clk_balance -net_name clk_balance
-      incr added
     }
+    incr added
   }
+  puts "balance round $round: $added delay buffers"
   if {$added == 0} {
     break
   }
