@@ -142,7 +142,7 @@ foreach entry $macro_pins {
     set gate [[$gclk getFirstOutput] getInst]
     set name clk_macro_feed_[dict size $feeders]
     set feeder [odb::dbInst_create $block [[ord::get_db] findMaster $feeder_cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$feeder findITerm A] connect $gclk
     [$feeder findITerm Y] connect $net
@@ -153,7 +153,7 @@ foreach entry $macro_pins {
   set box [$iterm getBBox]
   set name clk_macro_[llength $macro_leaves]
   set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $macro_cell] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$leaf findITerm A] connect [dict get $feeders $key]
   [$leaf findITerm Y] connect $net
