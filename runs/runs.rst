@@ -1,0 +1,51 @@
+Layout runs
+===========
+
+Each row is one run of the flow. Setup and hold are the worst slack at the
+slow corner in the functional mode, from the flow's own timing unless the
+row says sign-off. Overflow is in global-route tracks, area is the cell area
+without macros, and DRC is the router's count after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first placement
+     - b6b38bf
+     - placement
+     - +47.0
+     - 0
+     - -8.3
+     - 103
+     -
+     - 6,376 (synthesis)
+     - r02
+   * - scan and Vt fixes
+     - f57b077
+     - placement
+     - +54.9
+     - 0
+     - -8.1
+     - 74
+     -
+     -
+     - r03
+   * - first routed
+     - ab10e48 + d753ea6
+     - sign-off
+     - -3.2 (sign-off)
+     - -3.2
+     - +9.8 (sign-off)
+     - 74
+     - 0
+     - 7,921
+     - r04
