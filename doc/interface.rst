@@ -179,7 +179,7 @@ and ``SKIP_COUNT`` increments. The skip happens between ``HEAD_TIMEOUT`` and
 puts a cell out of order. The head cell itself can still arrive near the
 timeout. The order is then free within 3 cycles of the skip: the head cell
 is either released in order with no skip, or dropped and counted in
-``WINDOW_DROP_COUNT`` or ``LATE_COUNT`` after the skip. It is never both
+``WINDOW_DROP_COUNT`` after the skip. It is never both
 released and counted, and never released after a later cell of its source.
 
 Accounting
@@ -195,8 +195,8 @@ rule that a clear wins applies to that cycle.
 
 ``LATE_COUNT`` is a second guard. The head timer holds while a head cell is
 on its way into the ring, so E[s] never passes a cell in flight, and a head
-cell that arrives after a skip is always a window drop. The counter is
-expected to stay 0.
+cell that arrives after a skip is always a window drop. The counter stays 0,
+and a nonzero count is a fault of the block.
 
 Register port
 -------------

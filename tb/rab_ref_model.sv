@@ -178,12 +178,13 @@ package rab_tb_pkg;
           return 0;
         end
 
-        // Every passed sequence must have been skipped, and a held one only if it came near the skip
+        // Every passed sequence must have been skipped, and a held one only if it came within 3 cycles of
+        // the skip. No skip can come before the timeout has run from the first later cell at the pins.
         for (int step = 0; step < gap; step++) begin
           logic [11:0] passed = 12'(expected[source] + 12'(step));
           if (is_held(source, passed)) begin
             longint arrived = offered_at[key(source, passed)];
-            if (arrived + 8 < earliest_later(source, passed) + 16 * (timeout_ticks - 1)
+            if (arrived + 3 < earliest_later(source, passed) + 16 * timeout_ticks
                 || (skip_prompt && arrived < cycle - skip_race_cycles)) begin
               error = $sformatf("source %0d sequence %0d left before held sequence %0d (offered in cycle %0d)",
                                 source, seq, passed, arrived);

@@ -79,7 +79,6 @@ module rab_tb;
   localparam int SPRAY_DISPLACEMENT = 16;
   localparam int SPRAY_LEAD_LIMIT = 24;
   localparam int LATENCY_IDLE = 8;
-  localparam int LATENCY_BUSY = 11;
   localparam int ACK_CYCLES = 12;
   localparam int ACK_AFTER_CORE_RESET = 16;
   localparam int LEAVE_RESET_CYCLES = 4;
@@ -94,6 +93,10 @@ module rab_tb;
   longint cycle = 0;
   longint watchdog_cycles = 200000;
   int trace_source = -1;
+
+  // The write-queue depth is not visible at the ports, so a bench of a different depth is told it
+  int wq_depth = 3;
+  int latency_busy = LATENCY_IDLE + 3;
 
   // Error report and verdict
   function automatic void fail(string message);
@@ -284,6 +287,9 @@ module rab_tb;
 
     if (checks_on) begin
       in_reset_full = in_core_reset && cycle > core_reset_asserted_at;
+
+      // The cycle in which ig_xoff falls is already out of reset, so eg_valid is judged there too
+      if (in_reset_full && !reset_low && core_reset_released_at >= 0 && ig_xoff !== '1) in_reset_full = 0;
 
       // Egress, including a cell in the cycle in which core_rst_n falls
       if (eg_valid === 1'b1 && !in_reset_full) begin
@@ -590,8 +596,8 @@ module rab_tb;
     if (value[CNT_SKIP] != 32'(model.count[CNT_SKIP]))
       fail($sformatf("%s: SKIP_COUNT %0d, expected %0d", what, value[CNT_SKIP], model.count[CNT_SKIP]));
     if (value[CNT_WINDOW] + value[CNT_LATE] != 32'(model.count[CNT_WINDOW] + model.skipped_heads)
-        || value[CNT_LATE] > 32'(model.skipped_heads))
-      fail($sformatf("%s: WINDOW_DROP_COUNT %0d and LATE_COUNT %0d, expected %0d window drops and %0d heads dropped either way",
+        || value[CNT_LATE] != 0)
+      fail($sformatf("%s: WINDOW_DROP_COUNT %0d and LATE_COUNT %0d, expected %0d window drops, %0d dropped heads and no late cell",
                      what, value[CNT_WINDOW], value[CNT_LATE], model.count[CNT_WINDOW], model.skipped_heads));
     if (value[CNT_ACCEPT] != 32'(model.count[CNT_ACCEPT]) + value[CNT_LATE])
       fail($sformatf("%s: ACCEPT_COUNT %0d, expected %0d plus LATE_COUNT %0d", what, value[CNT_ACCEPT],
@@ -630,6 +636,8 @@ module rab_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace=%d", trace_source)) trace_source = -1;
+    if (!$value$plusargs("wq_depth=%d", wq_depth)) wq_depth = 3;
+    latency_busy = LATENCY_IDLE + wq_depth;
     void'($urandom(seed));
     for (int depth = 0; depth < 8; depth++) begin
       xoff_history[depth] = '0;
@@ -640,7 +648,7 @@ module rab_tb;
       xoff_fell_at[source] = -1;
     end
     shadow_reset();
-    $display("run %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+    $display("run %s, seed %0d, core_clk period %0.3f ns, write queues %0d deep", test_name, seed, period_ns, wq_depth);
 
     case (test_name)
       "workload": run_workload();

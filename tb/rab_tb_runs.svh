@@ -131,14 +131,14 @@
                state, after_probe, probe_latency);
       if (heads_out && after_probe == 0 && probe_latency > worst_latency) worst_latency = probe_latency;
       if (heads_out && after_probe != 0 && probe_latency > worst_sustained) worst_sustained = probe_latency;
-      if (heads_out && after_probe == 0 && probe_latency > LATENCY_BUSY)
+      if (heads_out && after_probe == 0 && probe_latency > latency_busy)
         fail($sformatf("busy bank %0d: probe source %0d sequence %0d behind a full write queue took %0d cycles, bound %0d",
-                       bank, probe, probe_seq, probe_latency, LATENCY_BUSY));
+                       bank, probe, probe_seq, probe_latency, latency_busy));
 
       // With more writes behind it the probe waits for the last one, then for the bound
-      if (heads_out && after_probe != 0 && probe_offered_at + probe_latency > last_write + LATENCY_BUSY)
+      if (heads_out && after_probe != 0 && probe_offered_at + probe_latency > last_write + latency_busy)
         fail($sformatf("busy bank %0d: probe source %0d sequence %0d left in cycle %0d, the last write to its bank was at the pins in cycle %0d, bound %0d after it",
-                       bank, probe, probe_seq, probe_offered_at + probe_latency, last_write, LATENCY_BUSY));
+                       bank, probe, probe_seq, probe_offered_at + probe_latency, last_write, latency_busy));
     end
     probe_source = -1;
 
@@ -330,6 +330,18 @@
     tm_hold = 0;
     wait_drained(400, "limit 4");
 
+    // Limits above 64 are held exactly as well
+    reg_write(ADDR_CREDIT_LIMIT, 100);
+    tm_hold = 1;
+    for (int source = 8; source < 13; source++)
+      for (int step = 0; step < 22; step++) offer(source, 12'(model.expected[source] + 12'(step)));
+    wait_offered();
+    core_cycles(60);
+    if (tm_held != 100) fail($sformatf("limit 100 with credits held back: traffic manager holds %0d cells", tm_held));
+    tm_hold = 0;
+    wait_drained(600, "limit 100");
+    reg_write(ADDR_CREDIT_LIMIT, 4);
+
     // Credits with nothing outstanding are ignored
     tm_spurious = 6;
     core_cycles(10);
@@ -494,13 +506,143 @@
     check_counters("priority");
   endtask
 
+  // Cells of one source held in the write queue of a bank that is read in every cycle. Modes 0 to 2 queue
+  // the head with two later cells, and because mode 1 pushes a fourth cell the head takes each entry in
+  // turn. Mode 3 queues later cells only, so that the missing head must be skipped on time.
+  task automatic queue_round(input int target, input int bank, input int mode, output logic [11:0] head);
+    int queued[$];
+    int others[$];
+    int fill_count = 0;
+    int pause_step = -1;
+    logic [288:0] schedule[int];
+    longint first_at;
+
+    // Every source's head in the bank
+    for (int source = 0; source < SOURCES; source++) begin
+      int shift = (bank - int'(model.expected[source] % 4) + 4) % 4;
+      for (int step = 0; step < shift; step++) offer(source, 12'(model.expected[source] + 12'(step)));
+    end
+    wait_drained(200, "queue round alignment");
+    head = model.expected[target];
+
+    // Hold back every credit with CREDIT_LIMIT cells at the traffic manager. The cells go 4 cycles apart,
+    // so that no write meets a read of its bank and the queues stay empty.
+    tm_hold = 1;
+    for (int index = 0; index < 32; index++) begin
+      offer((target + 1) % SOURCES, 12'(model.expected[(target + 1) % SOURCES] + 12'(index)));
+      offer_gap(3);
+    end
+    wait_offered();
+    while ((tm_held < 32 || model.held_total() != 0) && fill_count < 200) begin
+      @(negedge core_clk);
+      fill_count++;
+    end
+    if (tm_held != 32) fail($sformatf("queue round: traffic manager holds %0d cells, expected 32", tm_held));
+    for (int source = 0; source < SOURCES; source++)
+      if (source != target) offer(source, model.expected[source]);
+    wait_offered();
+    core_cycles(4);
+
+    // Cells of the target, as offsets from its head
+    case (mode)
+      0: queued = '{0, 4, 8};
+      1, 2: queued = '{4, 0, 8};
+      default: queued = '{4, 8, 12};
+    endcase
+    if (mode == 3) others = '{1, 2, 3, 5, 6, 7, 9, 10, 11};
+    else if (mode == 1) others = '{2, 3, 5, 6, 7, 9, 10, 11};
+    else others = '{2, 3, 5, 6, 7};
+
+    // Steps count from the first egress cell, which shows that the reads of the bank are under way
+    foreach (queued[index]) schedule[index] = {1'b1, make_header(target, 12'(head + 12'(queued[index]))), random_payload()};
+    foreach (others[index]) schedule[3 + index] = {1'b1, make_header(target, 12'(head + 12'(others[index]))), random_payload()};
+
+    // In mode 1 one missing credit lets the oldest entry drain. Duplicates of all three follow two cycles
+    // apart, because a cell in the ingress stages counts against the queue room and two would stop the
+    // reads. A fourth cell then takes the free entry.
+    if (mode == 1) begin
+      pause_step = 12;
+      foreach (queued[index])
+        schedule[pause_step + 3 + 2 * index] = {1'b1, make_header(target, 12'(head + 12'(queued[index]))), random_payload()};
+      schedule[pause_step + 9] = {1'b1, make_header(target, 12'(head + 12'd12)), random_payload()};
+    end
+
+    probe_source = target;
+    probe_seq = 12'(head + 12'd1);
+    probe_latency = -1;
+
+    // The later cell goes ahead of the release, so that the head follows it by 8 to 12 cycles, well
+    // before any skip could come
+    @(negedge core_clk);
+    #0.01;
+    if (mode != 3) offer(target, 12'(head + 12'd1));
+    core_cycles(2);
+    #0.01;
+    tm_hold = 0;
+    for (int waited = 0; eg_valid !== 1'b1; waited++) begin
+      if (waited > 20) begin
+        fail($sformatf("queue round: no cell left %0d cycles after the credits came back", waited));
+        break;
+      end
+      @(negedge core_clk);
+      #0.01;
+    end
+
+    for (int step = 0; step < 24; step++) begin
+      if (schedule.exists(step)) ingress_queue.push_back(schedule[step]);
+      if (step == pause_step) tm_hold = 1;
+      if (step == pause_step + 1) tm_hold = 0;
+      if (step == 8) first_at = model.offered_at.exists(model.key(target, 12'(head + 12'd4)))
+                                ? model.offered_at[model.key(target, 12'(head + 12'd4))] : -1;
+      @(negedge core_clk);
+      #0.01;
+    end
+
+    // Without its head the target must still skip on time, although its later cells were queued
+    wait_probe(200);
+    if (mode == 3) begin
+      if (probe_latency < 0) fail($sformatf("queue round: source %0d sequence %0d never left after its head was missing", target, probe_seq));
+      else if (first_at < 0 || probe_offered_at + probe_latency - first_at > 16 * (model.timeout_ticks + 1) + 14)
+        fail($sformatf("queue round, bank %0d: source %0d sequence %0d left %0d cycles after the first later cell, head timeout %0d ticks",
+                       bank, target, probe_seq, probe_offered_at + probe_latency - first_at, model.timeout_ticks));
+    end
+    probe_source = -1;
+    wait_drained(400, $sformatf("queue round, source %0d bank %0d mode %0d", target, bank, mode));
+  endtask
+
+  // The queue entry that held the head keeps a copy of its address. Once E has come round to the same
+  // ring index, a missing head there must still be skipped. Grants are stopped while the cells are offered,
+  // so that no write meets a read and the copies stay as they are.
+  task automatic queue_stale_check(input int target, input logic [11:0] head);
+    logic [11:0] missing = 12'(head + 12'd32);
+    reg_write(ADDR_CREDIT_LIMIT, 0);
+    for (logic [11:0] seq = model.expected[target]; seq != missing; seq++) offer(target, seq);
+    for (int step = 1; step <= 4; step++) offer(target, 12'(missing + 12'(step)));
+    wait_offered();
+    core_cycles(4);
+    reg_write(ADDR_CREDIT_LIMIT, 32);
+    wait_drained(16 * (model.timeout_ticks + 1) + 200, $sformatf("source %0d with a missing head at sequence %0d, 32 after a queued head",
+                                                              target, missing));
+  endtask
+
+  task automatic run_queue_rounds();
+    logic [11:0] head;
+    for (int target = 0; target < SOURCES; target++)
+      for (int mode = 0; mode < 4; mode++)
+        for (int bank = 0; bank < 4; bank++) begin
+          queue_round(target, bank, mode, head);
+          if (mode < 3) queue_stale_check(target, head);
+        end
+    check_counters("queue rounds");
+  endtask
+
   // Head timeout and the head arriving around it
   task automatic run_head_timeout();
     logic [31:0] skips = 0;
     logic [31:0] drops = 0;
     logic [31:0] value;
     int timeout_ticks = 1;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 400000;
     start_run(64, 16);
     model.skip_enabled = 1;
     model.skip_prompt = 1;
@@ -549,6 +691,8 @@
         fail($sformatf("head %0d of source %0d: skipped but its late head was not dropped", head, source));
       check_counters($sformatf("head offered %0d cycles after %0d later cell(s) of source %0d", delay, later, source));
     end
+
+    run_queue_rounds();
 
     // Two missing heads in a row and a longer timeout
     model.timeout_ticks = 3;
