@@ -80,19 +80,37 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # Macro row along the north edge
-# Each payload macro is mirrored so that its pin edge faces its channel, and its header
-# macro stands across the channel at the north end with its pins facing west. Bank 0
-# is flush with the west edge of the core and bank 3 with the east edge, because rows
-# under 14 um beside a macro get no taps. The slack goes between the banks.
+# Each payload macro is turned (R180) so that its pin edge faces its channel, and its
+# header macro stands across the channel at the north end, mirrored (MX), with its pins
+# facing west. Their clock, address and control pins then sit at the south end of the
+# edge beside the rows. Upright, they sat at the north end of the channel, which has no
+# rows, and the clock leaves landed 45 to 65 um from their pins. Bank 0 is flush with
+# the west edge of the core and bank 3 with the east edge, because rows under 14 um
+# beside a macro get no taps. The slack goes between the banks.
+
+# Flipped, a macro sits up to one M4 track below the core top to keep its pins on track.
+proc flipped_y {master top} {
+  global block dbu
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set tracks [$grid getGridY]
+  set offset [microns [lindex $tracks 0]]
+  set pitch [microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+  set box [[$master findMTerm clk] getBBox]
+  set pin [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set height [microns [$master getHeight]]
+  set steps [expr {floor(($top - $pin - $offset) / $pitch + 1e-6)}]
+  expr {round(($steps * $pitch + $offset + $pin - $height) * $dbu) / double($dbu)}
+}
+
 set bank_width [expr {$payload_width + $macro_channel + $header_width}]
 set bank_pitch [expr {($core_width - $bank_width) / 3.0}]
-set payload_y [expr {$core_uy - $payload_height}]
-set header_y [expr {$core_uy - $header_height}]
+set payload_y [flipped_y $payload_master $core_uy]
+set header_y [flipped_y $header_master $core_uy]
 for {set bank 0} {$bank < 4} {incr bank} {
   set payload_x [snap [expr {$core_lx + $bank * $bank_pitch}] 0.054]
   set header_x [snap [expr {$payload_x + $payload_width + $macro_channel}] 0.054]
-  place_macro -macro_name [[lindex $payloads $bank] getName] -location [list $payload_x $payload_y] -orientation MY -exact
-  place_macro -macro_name [[lindex $headers $bank] getName] -location [list $header_x $header_y] -orientation R0 -exact
+  place_macro -macro_name [[lindex $payloads $bank] getName] -location [list $payload_x $payload_y] -orientation R180 -exact
+  place_macro -macro_name [[lindex $headers $bank] getName] -location [list $header_x $header_y] -orientation MX -exact
 }
 foreach macro [concat $payloads $headers] {
   $macro setPlacementStatus LOCKED
@@ -105,9 +123,12 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 # Channel slots
 # Below each header the channel widens into a slot between two payload macros. Its
 # density is capped so that the nets of about 600 macro pins can leave it southwards.
-# The cap stops short of the end caps at the slot's sides, which the legality check
-# would otherwise count as fixed cells under a blockage.
+# The cap stops short of the end caps at the slot's sides, and below the rows at the
+# slot's top that hold the header clock leaves, because the legality check counts
+# fixed cells under a blockage.
 set tap_width [microns [[$db findMaster $tap_cell] getWidth]]
+set row_height [microns [[$db findMaster $tap_cell] getHeight]]
+set cap_top [expr {$header_y - $macro_halo - ($leaf_spot_rows + 1) * $row_height}]
 set slots {}
 for {set bank 0} {$bank < 4} {incr bank} {
   set left [microns [[[lindex $payloads $bank] getBBox] xMax]]
@@ -118,7 +139,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
   }
   lappend slots [list $left $payload_y $right $header_y]
   set inset [expr {$macro_halo + 2 * $tap_width}]
-  create_blockage -region [list [expr {$left + $inset}] $payload_y [expr {$right - $inset}] $header_y] \
+  create_blockage -region [list [expr {$left + $inset}] $payload_y [expr {$right - $inset}] $cap_top] \
     -max_density $channel_max_density
 }
 

@@ -91,8 +91,7 @@ create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
-set trunk_layers M6-M7
-set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_placement
 
 # Macro clock pins
@@ -127,12 +126,40 @@ clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf BUF
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none {*}$cts_args
 
 # Macro leaves
-# Each bank's memories get a feeder beside the gate and a leaf buffer beside each
-# clock pin. That path is two stages shorter than the register tree, and it is
-# padded with delay buffers ahead of each leaf until it meets the bank's registers.
+# Each bank's memories get a feeder beside the gate and a leaf buffer on the spot kept
+# free beside each clock pin. The leaf is fixed there, because legalized from the pin
+# it landed up to 65 um away, and extraction at sign-off read that wire differently.
+# The path is two stages shorter than the register tree, and it is padded with delay
+# buffers ahead of each leaf until it meets the bank's registers. Instances and nets
+# take different names, since a netlist cannot hold both under one.
 set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+set spots {}
+foreach spot [leaf_spots] {
+  lassign $spot iterm box
+  dict set spots [iterm_name $iterm] $box
+}
+
+proc place_on_row {inst x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set site [[$row getSite] getWidth]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}] [$box yMin]
+      return
+    }
+  }
+  error "no row under [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+
 set feeder_cell BUFx8_ASAP7_75t_L
 set macro_cell BUFx12f_ASAP7_75t_L
+set macro_master [[ord::get_db] findMaster $macro_cell]
 set macro_leaves {}
 set feeders {}
 foreach entry $macro_pins {
@@ -140,9 +167,9 @@ foreach entry $macro_pins {
   set key [$gclk getName]
   if {![dict exists $feeders $key]} {
     set gate [[$gclk getFirstOutput] getInst]
-    set name clk_macro_feed_[dict size $feeders]
-    set feeder [odb::dbInst_create $block [[ord::get_db] findMaster $feeder_cell] $name]
-    set net [odb::dbNet_create $block ${name}_net]
+    set index [dict size $feeders]
+    set feeder [odb::dbInst_create $block [[ord::get_db] findMaster $feeder_cell] clk_macro_feed_$index]
+    set net [odb::dbNet_create $block clk_macro_feed_net_$index]
     $net setSigType CLOCK
     [$feeder findITerm A] connect $gclk
     [$feeder findITerm Y] connect $net
@@ -150,16 +177,21 @@ foreach entry $macro_pins {
     $feeder setPlacementStatus PLACED
     dict set feeders $key $net
   }
-  set box [$iterm getBBox]
-  set name clk_macro_[llength $macro_leaves]
-  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $macro_cell] $name]
-  set net [odb::dbNet_create $block ${name}_net]
+  set index [llength $macro_leaves]
+  set leaf [odb::dbInst_create $block $macro_master clk_macro_$index]
+  set net [odb::dbNet_create $block clk_macro_net_$index]
   $net setSigType CLOCK
   [$leaf findITerm A] connect [dict get $feeders $key]
   [$leaf findITerm Y] connect $net
   $iterm connect $net
-  $leaf setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $leaf setPlacementStatus PLACED
+  lassign [dict get $spots [iterm_name $iterm]] left bottom right top
+  set x [ord::microns_to_dbu [expr {($left + $right) / 2}]]
+  set y [ord::microns_to_dbu [expr {$top - 0.01}]]
+  if {[ord::microns_to_dbu $bottom] > [[$iterm getBBox] yMin]} {
+    set y [ord::microns_to_dbu [expr {$bottom + 0.01}]]
+  }
+  place_on_row $leaf [expr {$x - [$macro_master getWidth] / 2}] $y
+  $leaf setPlacementStatus FIRM
   lappend macro_leaves [list $leaf $iterm $gclk]
 }
 global_connect
@@ -199,8 +231,11 @@ for {set round 0} {$round < 16} {incr round} {
 }
 foreach entry $macro_leaves {
   lassign $entry leaf iterm gclk
-  puts [format "macro %-50s %6.1f ps, registers %6.1f ps" [iterm_name $iterm] \
-    [sink_arrival $iterm] [register_arrival $gclk]]
+  lassign [inst_center $leaf] x y
+  set pin_box [$iterm getBBox]
+  set distance [expr {abs($x - [ord::dbu_to_microns [$pin_box xMin]]) + abs($y - [ord::dbu_to_microns [$pin_box yMin]])}]
+  puts [format "macro %-50s %6.1f ps, registers %6.1f ps, leaf %4.1f um from the pin" [iterm_name $iterm] \
+    [sink_arrival $iterm] [register_arrival $gclk] $distance]
 }
 
 # Branch balance

@@ -11,9 +11,7 @@ set reports $build/reports
 file mkdir $reports
 
 # Layers
-# Only the trunk nets, which reach no register or macro clock pin, are held to M6 and M7.
-set trunk_layers M6-M7
-set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
 # Global route

@@ -9,8 +9,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 set reports $build/reports
-set trunk_layers M6-M7
-set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 proc extract_and_time {spef} {
   global platform

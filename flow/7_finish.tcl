@@ -19,6 +19,25 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# Netlist names
+# An instance and a net of the same name break the Verilog netlist and the names in
+# the SPEF, so the finish stops on one. Every signal port must also meet its buffer.
+source flow/port_buffers.tcl
+set block [ord::get_db_block]
+set clashes {}
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    lappend clashes [$inst getName]
+  }
+}
+if {[llength $clashes] > 0} {
+  error "[llength $clashes] instances share their name with a net, first [lindex $clashes 0]"
+}
+set open_ports [unbuffered_ports]
+if {[llength $open_ports] > 0} {
+  error "[llength $open_ports] ports without a buffer, first [[lindex $open_ports 0] getName]"
+}
+
 # Database, layout and netlist
 write_db $build/final.odb
 write_def $build/final.def

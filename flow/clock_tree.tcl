@@ -119,3 +119,67 @@ proc sink_arrival {iterm} {
   set pin [get_pins [iterm_name $iterm]]
   return [get_property $pin arrival_max_rise]
 }
+
+# Spot beside each macro clock pin for its leaf buffer: a box of $leaf_spot_width by
+# $leaf_spot_rows rows on the row nearest the pin, reaching away from the macro.
+# Returns {iterm {x1 y1 x2 y2}} in um for every macro clock pin.
+proc leaf_spots {} {
+  global leaf_spot_width leaf_spot_rows
+  set block [ord::get_db_block]
+  set width [ord::microns_to_dbu $leaf_spot_width]
+  set fixed_cells {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      set box [$inst getBBox]
+      lappend fixed_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set spots {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box dx] < $width} {
+        continue
+      }
+      set nearest_x [expr {min(max($x, [$box xMin] + $width / 2), [$box xMax] - $width / 2)}]
+      set nearest_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
+      set distance [expr {abs($nearest_x - $x) + abs($nearest_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $nearest_x $box]
+      }
+    }
+    lassign $best distance center box
+    set height [expr {$leaf_spot_rows * [$box dy]}]
+    if {[$box yMax] <= $y} {
+      set top [$box yMax]
+      set bottom [expr {$top - $height}]
+    } else {
+      set bottom [$box yMin]
+      set top [expr {$bottom + $height}]
+    }
+    set left [expr {$center - $width / 2}]
+
+    # Slide past taps and end caps, which a hard blockage must not cover
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach fixed $fixed_cells {
+        lassign $fixed x_min y_min x_max y_max
+        if {$x_min < $left + $width && $x_max > $left && $y_min < $top && $y_max > $bottom} {
+          set left [expr {$center >= $x ? $x_max : $x_min - $width}]
+          set moved 1
+        }
+      }
+    }
+    lappend spots [list $iterm [lmap value [list $left $bottom [expr {$left + $width}] $top] {ord::dbu_to_microns $value}]]
+  }
+  return $spots
+}

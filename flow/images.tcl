@@ -26,7 +26,7 @@ if {$placed} {
 # Display controls work only inside the viewer, which runs here without a window.
 proc save_views {} {
   global build stage placed
-  set width 1400
+  set width 800
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false

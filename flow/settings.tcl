@@ -23,8 +23,18 @@ set scan_pin_pitch 0.432
 
 # Placement
 set place_density 0.60
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_clock_buffer_cell BUFx4f_ASAP7_75t_L
+
+# Macro clock leaves
+# Each macro clock pin keeps a spot of two rows on the nearest row for its leaf
+# buffer and the delay buffers ahead of it.
+set leaf_spot_width 3.0
+set leaf_spot_rows 2
 
 # Routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The router holds only the trunk nets to the clock layers. Leaf nets, which reach
+# register and macro clock pins, take the signal layers.
+set clock_layers M6-M7
 set routing_adjustment 0.25

@@ -58,7 +58,7 @@ def run_name(plusargs):
 
 
 def build(data, threads):
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "rab_tb", "-Itb", "-j", str(threads), "--Mdir", str(BUILD / "obj"), "-o", "rab_tb"]
     command += rtl_files(data)
     for model in kit_models():

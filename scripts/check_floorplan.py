@@ -15,6 +15,8 @@ TOP_LAYER = "M7"
 ASPECT = (1.25, 1.55)
 UTILIZATION_MAX = 0.70
 CHANNEL = (8.0, 14.0)
+# Flipped macros sit up to one M4 track below the core top to keep their pins on track
+M4_PITCH = 0.048
 
 
 def unescape(name):
@@ -202,17 +204,17 @@ def main():
     boxes = {name: bbox(components[name], masters) for name in payloads + headers if components[name]["origin"]}
     problems = []
     for name in payloads:
-        if components[name]["orient"] != "FN":
-            problems.append("%s is %s, not FN (pins east)" % (name, components[name]["orient"]))
+        if components[name]["orient"] != "S":
+            problems.append("%s is %s, not S (pins east, clock south)" % (name, components[name]["orient"]))
     for name in headers:
-        if components[name]["orient"] != "N":
-            problems.append("%s is %s, not N (pins west)" % (name, components[name]["orient"]))
+        if components[name]["orient"] != "FS":
+            problems.append("%s is %s, not FS (pins west, clock south)" % (name, components[name]["orient"]))
     for name in payloads + headers:
-        if name in boxes and abs(boxes[name][3] - core[3]) > 0.01:
+        if name in boxes and not -0.001 < core[3] - boxes[name][3] < M4_PITCH:
             problems.append("%s top at %.3f, core top %.3f" % (name, boxes[name][3], core[3]))
         if components[name]["status"] not in ("FIXED", "FIRM"):
             problems.append("%s is %s" % (name, components[name]["status"]))
-    checker.check(not problems, "orientation", "; ".join(problems) or "payload FN, header N, north edge, fixed")
+    checker.check(not problems, "orientation", "; ".join(problems) or "payload S, header FS, north edge, fixed")
 
     problems = []
     channels = []

@@ -36,7 +36,7 @@ def copy_rtl(depth):
 
 def build(target, threads):
     files = [str(target / name) for name in bench.rtl_files(bench.design())]
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "rab_tb", "-Itb", "-j", str(threads), "--Mdir", str(target / "obj"), "-o", "rab_tb"]
     command += files
     for model in bench.kit_models():
