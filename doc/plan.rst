@@ -157,9 +157,14 @@ Floorplan
 ---------
 
 The macros stand in one row along the north edge, bank 0 to bank 3 from west
-to east. Each payload macro is mirrored so that its pin edge faces its own
-channel, and its header macro stands across that channel at the north end
-with its pins facing. The bank's write queue and read pipe sit in the channel
+to east. Each payload macro is turned (R180) so that its pin edge faces its
+own channel, and its header macro stands across that channel at the north
+end, mirrored (MX), with its pins facing. Both orientations put the clock,
+address and control pins at the south end of the pin edge, beside the rows
+of the channel's mouth. Upright, those pins sat at the north end of the
+channel, which has no rows, and the macro clock leaf buffers landed 45 to
+65 um from their pins. Each macro clock leaf is now fixed within 5 um of its
+pin. The bank's write queue and read pipe sit in the channel
 and at its mouth. Below the row a logic band runs west to east: ingress and
 window logic at the west edge, state and arbiter under banks 1 and 2, egress
 at the east edge, and the register port in the south middle beside the clock

@@ -49,3 +49,13 @@ without macros, and DRC is the router's count after detailed routing.
      - 0
      - 7,921
      - r04
+   * - port buffers, macro leaves
+     - 34c8fac
+     - sign-off
+     - +36.0 (sign-off)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 109
+     - 0
+     - 7,815
+     - r06
