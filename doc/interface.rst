@@ -91,7 +91,35 @@ handled as follows, in this order:
 
 Two cells of one unsynchronized source offered in consecutive cycles are
 handled as if the first had already synchronized the source, so the second is
-judged against the first one's sequence. The window is judged against E[s] as
+judged against the first one's sequence.
+
+Settling
+~~~~~~~~
+
+The fabric can deliver a source's cells up to 16 places out of order, so the
+first cell after a core reset is not always the oldest. A source is therefore
+settling for ``SETTLE_TIME`` timer ticks (of 16 cycles) from the cell that
+synchronized it. While a source settles, it is never granted, and an older
+cell can still pull E[s] back. Let H[s] be the highest (p - E[s]) mod 4096
+over the sequences p of the source's held cells. A cell with sequence q for
+which d = (E[s] - q) mod 4096 lies between 1 and 31 and d + H[s] is at most
+31 is accepted, counted in ``ACCEPT_COUNT``, and sets E[s] to q. Any other
+cell follows the rules above. For example, with cells 2, 0, 1 and 3 of source
+5 arriving in that order after reset, cell 2 synchronizes the source with
+E = 2, cell 0 sets E to 0, cell 1 is accepted in the window, and the cells
+leave as 0, 1, 2, 3 once the source has settled. With ``SETTLE_TIME`` at 0 a
+source never settles and its first cell fixes E[s].
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+A source that loses 32 or more consecutive cells, or whose sender restarts
+its sequence, finds every later cell outside the window. A synchronized
+source whose occupancy is 0 therefore counts its consecutive window drops,
+and any accepted cell of the source clears the count. When the count reaches
+32, the source becomes unsynchronized, and its next cell synchronizes and
+settles it as after a reset. The 32 cells are dropped and counted in
+``WINDOW_DROP_COUNT``. The window is judged against E[s] as
 it stands one cycle after the cell is at the pins, so a cell with sequence
 E[s] + 32 offered in the cycle of the grant that advances E[s] is a window
 drop.
@@ -127,6 +155,15 @@ ignored. A source is granted only while the outstanding count is below
 outstanding count pauses grants until enough credits return. The block does
 not look at ``eg_credit`` in the cycles in which it is in core reset.
 
+A core reset clears the outstanding count, and the block cannot know how
+many of its cells the traffic manager still holds. The traffic manager must
+therefore clear this port's cell buffer and its pending credits with the
+same reset, so that no credit for a cell sent before the reset arrives after
+the block leaves reset. A credit that arrives with no cell outstanding is
+ignored, so the count never goes below 0 and grants never stop for good, but
+a traffic manager that kept its cells over the reset could receive up to
+``CREDIT_LIMIT`` more.
+
 Flow control
 ~~~~~~~~~~~~
 
@@ -152,8 +189,8 @@ left the block.
 Latency
 ~~~~~~~
 
-A cell that arrives in sequence at a source with no other cell held, with
-credit available and no other ready source, is at the egress pins 8 cycles
+A cell that arrives in sequence at a settled source with no other cell
+held, with credit available and no other ready source, is at the egress pins 8 cycles
 after it was at the ingress pins. When its memory bank is busy with queued
 writes, it waits in the bank's write queue and leaves at most 8 + ``WQ_DEPTH``
 cycles after it was at the pins. ``WQ_DEPTH`` is 3, so the bound is 11, within
@@ -228,6 +265,7 @@ Address  Name                      Mode  Reset       Bits
 0x001    ``CREDIT_LIMIT``          RW    32          [6:0] limit on outstanding egress cells, 0 to 127
 0x002    ``XOFF_THRESHOLD``        RW    24          [5:0] occupancy at which ``ig_xoff`` rises
 0x003    ``HEAD_TIMEOUT``          RW    0           [7:0] head timeout in ticks of 16 cycles, 0 disables
+0x004    ``SETTLE_TIME``           RW    32          [7:0] settling time in ticks of 16 cycles, 0 disables
 0x008    ``PRIORITY_LO``           RW    0           [2s+1:2s] priority of source s, for s = 0 to 15
 0x009    ``PRIORITY_HI``           RW    0           [2s-31:2s-32] priority of source s, for s = 16 to 31
 0x010    ``ACCEPT_COUNT``          RC    0           [31:0] accepted cells
@@ -236,7 +274,7 @@ Address  Name                      Mode  Reset       Bits
 0x013    ``LATE_COUNT``            RC    0           [31:0] cells that left the window while waiting to be written
 0x014    ``SKIP_COUNT``            RC    0           [31:0] heads skipped by the head timeout
 0x015    ``EGRESS_COUNT``          RC    0           [31:0] cells sent on the egress pins
-0x020+s  ``SOURCE_STATUS[s]``      RO    0           [11:0] E[s], [21:16] occupancy, [24] synchronized, [25] ig_xoff[s]
+0x020+s  ``SOURCE_STATUS[s]``      RO    0           [11:0] E[s], [21:16] occupancy, [24] synchronized, [25] ig_xoff[s], [26] settling
 =======  ========================  ====  ==========  =========================================================
 
 Priority 3 is the highest. RC counters count up and wrap at 2\ :sup:`32`;
