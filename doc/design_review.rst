@@ -171,3 +171,63 @@ and changed the specification rather than the architecture.
      - The promise is 4 cycles at the default threshold, and one cycle less
        for each step the threshold is raised.
      - ``test=xoff``
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each was checked on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a reset, source 5 sends cells 0 to 3 and the planes deliver 2, 0,
+       1, 3. Cell 2 synchronizes the source with E = 2, and cells 0 and 1 fall
+       outside the window and are lost, although all four lie in one window.
+     - serious
+     - A synchronized source settles for ``SETTLE_TIME`` ticks without being
+       granted, and an older cell within the window's reach of every held
+       cell pulls E back.
+     - ``test=core_reset`` and ``test=both_resets`` (displaced cells after
+       reset); message model with settling
+   * - S2
+     - A core reset clears the outstanding count while the traffic manager
+       still holds 32 cells, so it can receive 32 more, and early credits for
+       the old cells would drive the count below 0.
+     - moderate
+     - The count never goes below 0 (a credit with none outstanding is
+       ignored). The specification requires the traffic manager to clear
+       this port's cells and credits with the same reset.
+     - ``test=core_reset`` (traffic-manager model cleared with the block)
+   * - S3
+     - Source 7 loses cells 100 to 131 with an empty ring. Every later cell
+       is outside the window, the head timer never starts, and about 4,064
+       cells are dropped until the sequence wraps.
+     - serious
+     - A source with occupancy 0 resynchronizes after 32 consecutive window
+       drops.
+     - ``test=window``; message model with resynchronization
+   * - S4
+     - Two consecutive first cells of an unsynchronized source both set E,
+       leaving a stale cell in the ring.
+     - serious
+     - Already handled: the decision stage forwards the new E and the
+       synchronized state to the lookup stage. The pipeline model fails
+       without that bypass.
+     - Pipeline model fault run; ``tests/cases/resync_back_to_back.txt``
+   * - S5
+     - The plan's insertion budget adds up to 366 ps against the limit of
+       350 ps.
+     - moderate
+     - Already handled: the clock mux is driven straight from the
+       ``core_clk`` port, and the built tree measures 326 ps in the
+       functional mode and 343 ps in shift over every sink, macro pins
+       included.
+     - Routed gate report (``runs/gate_report.txt``)

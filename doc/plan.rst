@@ -114,11 +114,16 @@ one leaf level             70
 total                      366
 =========================  ======
 
-The total is over the 350 ps limit when every element takes its full budget,
-so the clock cells are LVT, the trunk runs on M6 and M7 with a double-width,
+The total is over the 350 ps limit when every element takes its full budget.
+The port buffer is therefore left out on ``core_clk`` and ``cfg_clk``, whose
+muxes are driven straight from the pins, which brings the budget to 330 ps.
+The clock cells are LVT, the trunk runs on M6 and M7 with a double-width,
 double-spacing rule, and a gate with more than about 80 fF of load is cloned
 rather than followed by a second leaf level. Skew is held to 80 ps over every
-sink, macro clock pins included.
+sink, macro clock pins included. The routed tree measures 326 ps in the
+functional mode and 343 ps in shift, where the ``scan_clk`` pin keeps its
+buffer, with 38 ps of skew (``runs/gate_report.txt``). No gate carries more
+than 14 fF, because each drives only a few tree buffers, so none was cloned.
 
 Constraints
 -----------
