@@ -58,15 +58,15 @@ Ingress and egress cells have the same 288-bit format: a 32-bit header and a
 256-bit payload. The block reads only the source and sequence fields. Every
 other header bit and the whole payload leave exactly as they arrived.
 
-=========  ============  ===================================
-Bits       Field         Use in the block
-=========  ============  ===================================
-4:0        source        selects the source's ring
-16:5       sequence      12-bit sequence number, modulo 4096
-17         end of packet carried through
-23:18      byte count    carried through
-31:24      reserved      carried through
-=========  ============  ===================================
+=========  ==============  ===================================
+Bits       Field           Use in the block
+=========  ==============  ===================================
+4:0        source          selects the source's ring
+16:5       sequence        12-bit sequence number, modulo 4096
+17         end of packet   carried through
+23:18      byte count      carried through
+31:24      reserved        carried through
+=========  ==============  ===================================
 
 Normal operation
 ----------------
@@ -320,6 +320,33 @@ and that access is free. After ``cfg_rst_n`` rises, a request is accepted from
 the first ``cfg_clk`` cycle after the block has left reset, which is at most
 12 ``cfg_clk`` cycles after the rise, and a request raised earlier is held
 until then.
+
+Collisions
+----------
+
+Where two requests meet on one address or resource in one cycle, the
+outcome is as follows.
+
+============================================  ==============================================================
+Requests                                      Outcome
+============================================  ==============================================================
+a cell write and a head read on one bank      the read goes first, the write waits in the bank's write queue
+a cell and a grant on one source              the cell is judged against E[s] before the grant, so a cell
+                                              at E[s] + 32 is a window drop
+a cell and its duplicate                      the first is accepted, the second is a duplicate, also when
+                                              the first is still on its way into the ring
+a head skip and the late head                 order free within 3 cycles of the skip: released in order, or
+                                              a window drop, never both
+a register write and its use                  the write takes effect in the core before ``reg_ack`` rises
+a counter event and a read of that counter    the read returns the count before or after the event
+a counter event and a write of that counter   the clear wins and the event is not counted
+a credit and a grant                          both count, and the outstanding count is unchanged
+a credit and no cell outstanding              the credit is ignored
+a core reset and a register transfer          the access is performed once the core has left reset, and an
+                                              access performed within 3 ``cfg_clk`` cycles before the reset
+                                              may be lost although acknowledged
+a register port reset and a transfer          the access may or may not have been performed
+============================================  ==============================================================
 
 Scan
 ----

@@ -15,20 +15,20 @@ inputs that the port buffering passes over (``scan_clk``, ``test_mode``,
 any port left without a buffer and on a cell and a net of one name (commit
 34c8fac).
 
-=========================================  ==================  ==================
-Figure (sign-off unless noted)             Run r04             This run
-=========================================  ==================  ==================
-setup WNS func SS / TT / FF (ps)           -3.2 / +231 / +276  +36.0 / +220 / +271
-hold WNS SS / TT / FF (ps)                 +30.5 / +17.0 / +9.8 +28.9 / +16.6 / +9.7
-ports without a buffer                     108                 0
-nets without parasitics                    12                  0
-overflow at placement (tracks, flow)       74                  109
-overflow after repair at route (flow)      275                 59
-router violations                          0                   0
-placed cells                               55,351              54,684
-clock latency / skew (ps)                  300 / 57 (flow)     300 / 37
-static IR drop VDD / VSS                   not run             0.67% / 0.73%
-=========================================  ==================  ==================
+=========================================  ======================  ======================
+Figure (sign-off unless noted)             Run r04                 This run
+=========================================  ======================  ======================
+setup WNS func SS / TT / FF (ps)           -3.2 / +231 / +276      +36.0 / +220 / +271
+hold WNS SS / TT / FF (ps)                 +30.5 / +17.0 / +9.8    +28.9 / +16.6 / +9.7
+ports without a buffer                     108                     0
+nets without parasitics                    12                      0
+overflow at placement (tracks, flow)       74                      109
+overflow after repair at route (flow)      275                     59
+router violations                          0                       0
+placed cells                               55,351                  54,684
+clock latency / skew (ps)                  300 / 57 (flow)         300 / 37
+static IR drop VDD / VSS                   not run                 0.67% / 0.73%
+=========================================  ======================  ======================
 
 Macro clock leaves now stand 2.5 to 4.9 um from their pins, and the worst
 setup path into a macro input has +92 ps at SS. The shift-mode insertion
