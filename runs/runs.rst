@@ -59,3 +59,13 @@ without macros, and DRC is the router's count after detailed routing.
      - 0
      - 7,815
      - r06
+   * - first sign-off pass
+     - 34c8fac
+     - SIGNOFF PASS
+     - +36.0 (sign-off)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 109
+     - 0
+     - 7,815
+     - r07
