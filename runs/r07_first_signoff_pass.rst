@@ -57,7 +57,7 @@ static IR drop, worst rail              0.73%
 power at TT on the workload             59.8 mW, of which 39.3 mW in macros
 DRC and router violations               0 and 0
 lines / branches covered                99.5% / 99.3%
-mutants caught, all / control           29 of 30 / 14 of 20
+mutants caught, all / control           30 of 30 / 14 of 20
 ======================================  =============
 
 Paths into and out of the SRAM macros rest on their typical-only timing
