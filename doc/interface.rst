@@ -110,6 +110,14 @@ E = 2, cell 0 sets E to 0, cell 1 is accepted in the window, and the cells
 leave as 0, 1, 2, 3 once the source has settled. With ``SETTLE_TIME`` at 0 a
 source never settles and its first cell fixes E[s].
 
+Settling ends between ``SETTLE_TIME`` and ``SETTLE_TIME`` + 1 ticks after the
+synchronizing cell was at the pins, and the source can be granted from 4
+cycles later. A cell is judged by the settling state that holds one cycle
+after it is at the pins, as for the window. The value of ``SETTLE_TIME`` is
+taken when a source synchronizes, so a write changes only later settling
+periods. With the default of 32 ticks, the first cell of a source leaves at
+least 512 cycles after the source synchronized.
+
 Resynchronization
 ~~~~~~~~~~~~~~~~~
 
