@@ -79,6 +79,9 @@ module rab #(
   logic [16:0]              stage2_tag;
   logic                     accept;
   logic                     accept_synchronize;
+  logic                     accept_lower;
+  logic [4:0]               accept_span;
+  logic                     resynchronize;
   logic                     drop_window;
   logic                     drop_duplicate;
   logic [3:0]               write_request;
@@ -89,6 +92,12 @@ module rab #(
 
   logic [31:0][11:0]        expected;
   logic [31:0]              synchronized;
+  logic [31:0]              settling;
+  logic [31:0]              settling_next;
+  logic                     any_settling;
+  logic [31:0][4:0]         span;
+  logic [31:0]              resync_armed;
+  logic [7:0]               settle_time;
   logic [31:0][31:0]        valid_bitmap;
   logic [31:0][5:0]         occupancy;
   logic [31:0]              xoff;
@@ -118,6 +127,10 @@ module rab #(
     .expected            (expected),
     .synchronized        (synchronized),
     .valid_bitmap        (valid_bitmap),
+    .settling_next       (settling_next),
+    .span                (span),
+    .resync_armed        (resync_armed),
+    .settle_time         (settle_time),
     .queue_push          (queue_push),
     .queue_write_pointer (queue_write_pointer),
     .queue_entry_valid   (queue_entry_valid),
@@ -129,6 +142,9 @@ module rab #(
     .stage2_tag          (stage2_tag),
     .accept              (accept),
     .accept_synchronize  (accept_synchronize),
+    .accept_lower        (accept_lower),
+    .accept_span         (accept_span),
+    .resynchronize       (resynchronize),
     .drop_window         (drop_window),
     .drop_duplicate      (drop_duplicate),
     .write_request       (write_request),
@@ -179,6 +195,10 @@ module rab #(
     .reset                  (core_reset),
     .accept                 (accept),
     .accept_synchronize     (accept_synchronize),
+    .accept_lower           (accept_lower),
+    .accept_span            (accept_span),
+    .drop_window            (drop_window),
+    .resynchronize          (resynchronize),
     .stage2_tag             (stage2_tag),
     .macro_write            (macro_write),
     .macro_write_from_queue (macro_write_from_queue),
@@ -188,9 +208,15 @@ module rab #(
     .grant                  (grant),
     .hold                   (hold),
     .head_timeout           (head_timeout),
+    .settle_time            (settle_time),
     .xoff_threshold         (xoff_threshold),
     .expected               (expected),
     .synchronized           (synchronized),
+    .settling               (settling),
+    .settling_next          (settling_next),
+    .any_settling           (any_settling),
+    .span                   (span),
+    .resync_armed           (resync_armed),
     .valid_bitmap           (valid_bitmap),
     .occupancy              (occupancy),
     .xoff                   (xoff),
@@ -222,6 +248,7 @@ module rab #(
     .credit_limit     (credit_limit),
     .priority_level   (priority_level),
     .any_held         (any_held),
+    .any_settling     (any_settling),
     .register_pending (register_pending),
     .grant            (grant),
     .grant_valid      (grant_valid),
@@ -257,9 +284,11 @@ module rab #(
     .occupancy       (occupancy),
     .synchronized    (synchronized),
     .xoff            (xoff),
+    .settling        (settling),
     .credit_limit    (credit_limit),
     .xoff_threshold  (xoff_threshold),
     .head_timeout    (head_timeout),
+    .settle_time     (settle_time),
     .priority_level  (priority_level)
   );
 

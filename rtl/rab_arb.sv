@@ -27,6 +27,7 @@ module rab_arb #(
   input  logic [63:0]           priority_level,
 
   input  logic                  any_held,
+  input  logic                  any_settling,
   input  logic                  register_pending,
 
   output logic [31:0]           grant,
@@ -214,11 +215,12 @@ module rab_arb #(
 
   // Region clock request. Ready bits, XOFF, the precedence matrix and the
   // credit check follow a change one cycle later, so the gate stays open for
-  // one cycle after every event.
+  // one cycle after every event. The settling timers sit in this region and
+  // count ticks, so a settling source keeps it running.
   logic activity;
   logic events;
 
-  assign events = stage2_valid | (queue_count != '0) | any_held | grant_valid | credit | register_pending;
+  assign events = stage2_valid | (queue_count != '0) | any_held | any_settling | grant_valid | credit | register_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin

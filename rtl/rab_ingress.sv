@@ -1,8 +1,8 @@
 // Ingress capture, window lookup and accept decision, on the free clock.
-// Cycle 1 looks up the expected sequence, the synchronized bit and whether
-// the entry is already held (bitmap, cell in stage 2 or queued cell), and
-// registers the window test and the busy bit. Cycle 2 decides and hands an
-// accepted cell to its bank.
+// Cycle 1 looks up the expected sequence, the synchronized and settling state
+// and whether the entry is already held (bitmap, cell in stage 2 or queued
+// cell), and registers the window, settling and busy tests. Cycle 2 decides
+// and hands an accepted cell to its bank.
 // We also keep a copy of every queued cell's address here, so that the
 // duplicate check and the head-timer hold never reach into the banks.
 module rab_ingress #(
@@ -18,6 +18,10 @@ module rab_ingress #(
   input  logic [31:0][11:0]             expected,
   input  logic [31:0]                   synchronized,
   input  logic [31:0][31:0]             valid_bitmap,
+  input  logic [31:0]                   settling_next,
+  input  logic [31:0][4:0]              span,
+  input  logic [31:0]                   resync_armed,
+  input  logic [7:0]                    settle_time,
 
   input  logic [3:0]                    queue_push,
   input  logic [3:0][1:0]               queue_write_pointer,
@@ -32,6 +36,9 @@ module rab_ingress #(
 
   output logic                          accept,
   output logic                          accept_synchronize,
+  output logic                          accept_lower,
+  output logic [4:0]                    accept_span,
+  output logic                          resynchronize,
   output logic                          drop_window,
   output logic                          drop_duplicate,
   output logic [3:0]                    write_request,
@@ -58,12 +65,15 @@ module rab_ingress #(
   logic         lookup_in_window;
   logic         lookup_synchronized;
   logic         lookup_busy;
+  logic         lookup_lower;
+  logic [4:0]   lookup_span;
   logic [4:0]   lookup_source;
   logic [11:0]  lookup_sequence;
 
   logic [7:0]   queued_address [4][WQ_DEPTH];
 
   logic         follows_synchronizing;
+  logic         follows_write;
   logic [11:0]  distance;
   logic [11:0]  distance_to_previous;
 
@@ -110,12 +120,55 @@ module rab_ingress #(
   assign same_source  = lookup_valid & (lookup_source == capture_source);
   assign stage2_match = same_source & (lookup_sequence[4:0] == capture_index) & accept;
 
-  // Window test. A cell of a source that is being synchronized by the cell
-  // just ahead of it is judged against that cell's sequence. Both distances
-  // are formed in parallel so that the select comes last.
+  // Window test. A cell whose source has E written by the cell just ahead
+  // of it (synchronized or lowered) is judged against that cell's sequence.
+  // Both distances are formed in parallel so that the select comes last.
   assign follows_synchronizing = same_source & ~lookup_synchronized;
+  assign follows_write         = same_source & (~lookup_synchronized | lookup_lower);
   assign distance              = capture_header[16:5] - expected[capture_source];
   assign distance_to_previous  = capture_header[16:5] - lookup_sequence;
+
+  // Settling test. H and the settling state are taken as they stand after the
+  // cell in stage 2, which may have synchronized the source or moved H. With
+  // the offset o = (q - E) mod 32, d + H <= 31 is the same as H < o for an
+  // older cell, and H < o also tells a newer cell that raises H, so one
+  // 5-bit compare per distance serves both.
+  logic       settle_enabled;
+  logic       source_settling;
+  logic [4:0] span_ahead;
+  logic       newer_direct;
+  logic       newer_previous;
+  logic       older_direct;
+  logic       older_previous;
+  logic       newer;
+  logic       older;
+  logic [4:0] offset;
+  logic       lowers;
+  logic [4:0] span_next;
+
+  assign settle_enabled  = (settle_time != 8'd0);
+  assign source_settling = follows_synchronizing ? settle_enabled : settling_next[capture_source];
+  assign span_ahead      = (same_source & accept) ? accept_span : span[capture_source];
+
+  assign newer_direct    = span_ahead < distance[4:0];
+  assign newer_previous  = span_ahead < distance_to_previous[4:0];
+  assign older_direct    = &distance[11:5];
+  assign older_previous  = &distance_to_previous[11:5];
+
+  assign newer  = follows_write ? newer_previous : newer_direct;
+  assign older  = follows_write ? older_previous : older_direct;
+  assign offset = follows_write ? distance_to_previous[4:0] : distance[4:0];
+  assign lowers = source_settling & older & newer;
+
+  always_comb begin
+    if (lowers) begin
+      span_next = span_ahead - offset;
+    end else if (newer) begin
+      span_next = offset;
+    end else begin
+      span_next = span_ahead;
+    end
+  end
 
   // Lookup registers
   always_ff @(posedge clk) begin
@@ -124,12 +177,18 @@ module rab_ingress #(
       lookup_in_window    <= 1'b0;
       lookup_synchronized <= 1'b0;
       lookup_busy         <= 1'b0;
+      lookup_lower        <= 1'b0;
     end else begin
       lookup_valid        <= capture_valid;
-      lookup_in_window    <= follows_synchronizing ? (distance_to_previous < 12'd32) : (distance < 12'd32);
-      lookup_synchronized <= synchronized[capture_source] | same_source;
+      lookup_in_window    <= follows_write ? (distance_to_previous < 12'd32) : (distance < 12'd32);
+      lookup_synchronized <= same_source ? ~resynchronize : synchronized[capture_source];
       lookup_busy         <= bitmap_hit | queue_hit | stage2_match;
+      lookup_lower        <= lowers;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_span <= span_next;
   end
 
   always_ff @(posedge clk) begin
@@ -140,11 +199,15 @@ module rab_ingress #(
   assign lookup_source   = lookup_header[4:0];
   assign lookup_sequence = lookup_header[16:5];
 
-  // Decision
-  assign accept             = lookup_valid & (~lookup_synchronized | (lookup_in_window & ~lookup_busy));
+  // Decision. A lowering cell needs no busy check, because d + H <= 31 keeps
+  // its slot apart from every held cell.
+  assign accept             = lookup_valid & (~lookup_synchronized | lookup_lower | (lookup_in_window & ~lookup_busy));
   assign accept_synchronize = ~lookup_synchronized;
-  assign drop_window        = lookup_valid & lookup_synchronized & ~lookup_in_window;
+  assign accept_lower       = lookup_valid & lookup_synchronized & lookup_lower;
+  assign accept_span        = lookup_synchronized ? lookup_span : 5'd0;
+  assign drop_window        = lookup_valid & lookup_synchronized & ~lookup_in_window & ~lookup_lower;
   assign drop_duplicate     = lookup_valid & lookup_synchronized & lookup_in_window & lookup_busy;
+  assign resynchronize      = drop_window & resync_armed[lookup_source];
 
   // Write issue
   always_comb begin

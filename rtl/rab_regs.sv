@@ -24,10 +24,12 @@ module rab_regs (
   input  logic [31:0][5:0]      occupancy,
   input  logic [31:0]           synchronized,
   input  logic [31:0]           xoff,
+  input  logic [31:0]           settling,
 
   output logic [6:0]            credit_limit,
   output logic [5:0]            xoff_threshold,
   output logic [7:0]            head_timeout,
+  output logic [7:0]            settle_time,
   output logic [63:0]           priority_level
 );
 
@@ -35,6 +37,7 @@ module rab_regs (
   localparam logic [11:0] ADDRESS_CREDIT_LIMIT   = 12'h001;
   localparam logic [11:0] ADDRESS_XOFF_THRESHOLD = 12'h002;
   localparam logic [11:0] ADDRESS_HEAD_TIMEOUT   = 12'h003;
+  localparam logic [11:0] ADDRESS_SETTLE_TIME    = 12'h004;
   localparam logic [11:0] ADDRESS_PRIORITY_LO    = 12'h008;
   localparam logic [11:0] ADDRESS_PRIORITY_HI    = 12'h009;
   localparam logic [11:0] ADDRESS_ACCEPT         = 12'h010;
@@ -59,6 +62,7 @@ module rab_regs (
       credit_limit   <= 7'd32;
       xoff_threshold <= 6'd24;
       head_timeout   <= 8'd0;
+      settle_time    <= 8'd32;
       priority_level <= '0;
     end else if (write) begin
       if (request_address == ADDRESS_CREDIT_LIMIT) begin
@@ -69,6 +73,9 @@ module rab_regs (
       end
       if (request_address == ADDRESS_HEAD_TIMEOUT) begin
         head_timeout <= request_data[7:0];
+      end
+      if (request_address == ADDRESS_SETTLE_TIME) begin
+        settle_time <= request_data[7:0];
       end
       if (request_address == ADDRESS_PRIORITY_LO) begin
         priority_level[31:0] <= request_data;
@@ -120,6 +127,7 @@ module rab_regs (
       ADDRESS_CREDIT_LIMIT:   register_value = 32'(credit_limit);
       ADDRESS_XOFF_THRESHOLD: register_value = 32'(xoff_threshold);
       ADDRESS_HEAD_TIMEOUT:   register_value = 32'(head_timeout);
+      ADDRESS_SETTLE_TIME:    register_value = 32'(settle_time);
       ADDRESS_PRIORITY_LO:    register_value = priority_level[31:0];
       ADDRESS_PRIORITY_HI:    register_value = priority_level[63:32];
       ADDRESS_ACCEPT:         register_value = counter[0];
@@ -130,7 +138,7 @@ module rab_regs (
       ADDRESS_EGRESS:         register_value = counter[5];
       default: begin
         if (request_address[11:5] == 7'h01) begin
-          register_value = {6'd0, xoff[status_source], synchronized[status_source],
+          register_value = {5'd0, settling[status_source], xoff[status_source], synchronized[status_source],
                             2'd0, occupancy[status_source], 4'd0, expected[status_source]};
         end
       end

@@ -1,5 +1,6 @@
 // Per-source ring state: expected sequence, valid bitmap, occupancy, XOFF,
-// head timers and the registered ready bits that feed the arbiter.
+// head timers, settling and resynchronization, and the registered ready bits
+// that feed the arbiter.
 // A grant advances E[s] and clears the head bit at the end of its own cycle,
 // so the loop from E through the ready bits to the next grant is two cycles.
 // A macro write sets its valid bit only while the cell is still inside its
@@ -11,6 +12,10 @@ module rab_state (
 
   input  logic                  accept,
   input  logic                  accept_synchronize,
+  input  logic                  accept_lower,
+  input  logic [4:0]            accept_span,
+  input  logic                  drop_window,
+  input  logic                  resynchronize,
   input  logic [16:0]           stage2_tag,
 
   input  logic [3:0]            macro_write,
@@ -23,10 +28,16 @@ module rab_state (
   input  logic [31:0]           hold,
 
   input  logic [7:0]            head_timeout,
+  input  logic [7:0]            settle_time,
   input  logic [5:0]            xoff_threshold,
 
   output logic [31:0][11:0]     expected,
   output logic [31:0]           synchronized,
+  output logic [31:0]           settling,
+  output logic [31:0]           settling_next,
+  output logic                  any_settling,
+  output logic [31:0][4:0]      span,
+  output logic [31:0]           resync_armed,
   output logic [31:0][31:0]     valid_bitmap,
   output logic [31:0][5:0]      occupancy,
   output logic [31:0]           xoff,
@@ -42,11 +53,11 @@ module rab_state (
   output logic [5:0]            skip_events
 );
 
-  logic [4:0]  accept_source;
-  logic [11:0] accept_sequence;
+  logic [4:0]  decision_source;
+  logic [11:0] decision_sequence;
 
-  assign accept_source   = stage2_tag[4:0];
-  assign accept_sequence = stage2_tag[16:5];
+  assign decision_source   = stage2_tag[4:0];
+  assign decision_sequence = stage2_tag[16:5];
 
   // Window check at the macro write. A cell was inside the window when it
   // was accepted and E moves one step at a time, so six sequence bits tell
@@ -64,9 +75,11 @@ module rab_state (
   logic [3:0] write_sets;
   logic [3:0] write_late;
 
-  // A direct write of the cell that synchronizes its source is in window
-  assign direct_in_window = ~synchronized[accept_source]
-                          | inside_window(accept_sequence[5:0], expected[accept_source][5:0]);
+  // A direct write of the cell that synchronizes its source or lowers its E
+  // is in window, although E is only written at the end of the cycle.
+  assign direct_in_window = ~synchronized[decision_source]
+                          | accept_lower
+                          | inside_window(decision_sequence[5:0], expected[decision_source][5:0]);
 
   logic [3:0][5:0] head_expected;
 
@@ -122,29 +135,35 @@ module rab_state (
     end
   end
 
+  // A settling source is masked here rather than at the request, to keep the
+  // grant cone short. The mask also covers the cycle after a lowering, in
+  // which the ready bits still describe the old head.
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_head <= '0;
       ready_next <= '0;
     end else begin
-      ready_head <= head_present;
-      ready_next <= next_present;
+      ready_head <= head_present & ~settling;
+      ready_next <= next_present & ~settling;
     end
   end
 
-  // Timer tick, one every 16 cycles while any cell is held
+  // Timer tick, one every 16 cycles while any cell is held or any source settles
   logic [3:0] tick_count;
   logic       tick;
+  logic       tick_run;
+
+  assign tick_run = any_held | any_settling;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tick_count <= 4'd0;
-    end else if (any_held) begin
+    end else if (tick_run) begin
       tick_count <= tick_count + 4'd1;
     end
   end
 
-  assign tick = any_held & (tick_count == 4'd15);
+  assign tick = tick_run & (tick_count == 4'd15);
 
   // Head timers. A timer counts one tick more than HEAD_TIMEOUT before it
   // skips, because the first tick may come right after the head went missing.
@@ -177,18 +196,108 @@ module rab_state (
     end
   end
 
-  // Expected sequence and synchronized bit
+  // Decision events per source
+  logic [31:0] decision_hit;
+  logic [31:0] accept_hit;
+  logic [31:0] synchronize_hit;
+  logic [31:0] lower_hit;
+
+  always_comb begin
+    for (int source = 0; source < 32; source++) begin
+      decision_hit[source]    = (decision_source == 5'(source));
+      accept_hit[source]      = accept & decision_hit[source];
+      synchronize_hit[source] = accept_hit[source] & accept_synchronize;
+      lower_hit[source]       = accept_hit[source] & accept_lower;
+    end
+  end
+
+  // Expected sequence and synchronized bit. Grants and skips never meet a
+  // lowering, because a settling source is not ready and its head is held.
   always_ff @(posedge clk) begin
     for (int source = 0; source < 32; source++) begin
       if (reset) begin
-        expected[source]     <= 12'd0;
-        synchronized[source] <= 1'b0;
-      end else if (accept && accept_synchronize && accept_source == 5'(source)) begin
-        expected[source]     <= accept_sequence;
-        synchronized[source] <= 1'b1;
+        expected[source] <= 12'd0;
+      end else if (synchronize_hit[source] || lower_hit[source]) begin
+        expected[source] <= decision_sequence;
       end else if (grant[source] || skip[source]) begin
         expected[source] <= expected[source] + 12'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 32; source++) begin
+      if (reset) begin
+        synchronized[source] <= 1'b0;
+      end else if (synchronize_hit[source]) begin
+        synchronized[source] <= 1'b1;
+      end else if (resynchronize && decision_hit[source]) begin
+        synchronized[source] <= 1'b0;
+      end
+    end
+  end
+
+  // Settling. The timer is loaded at the synchronizing cell and settling
+  // ends on the tick after it reaches 0, so a source settles between
+  // SETTLE_TIME and SETTLE_TIME + 1 ticks, as the head timer counts.
+  logic [31:0][7:0] settle_timer;
+  logic [31:0]      settle_end;
+
+  always_comb begin
+    for (int source = 0; source < 32; source++) begin
+      settle_end[source]    = tick & settling[source] & (settle_timer[source] == 8'd0);
+      settling_next[source] = settling[source] & ~settle_end[source];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 32; source++) begin
+      if (reset) begin
+        settling[source]     <= 1'b0;
+        settle_timer[source] <= 8'd0;
+      end else if (synchronize_hit[source]) begin
+        settling[source]     <= (settle_time != 8'd0);
+        settle_timer[source] <= settle_time;
+      end else begin
+        settling[source] <= settling_next[source];
+        if (tick && settle_timer[source] != 8'd0) begin
+          settle_timer[source] <= settle_timer[source] - 8'd1;
+        end
+      end
+    end
+  end
+
+  assign any_settling = |settling;
+
+  // Highest offset H over held cells, used while settling
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 32; source++) begin
+      if (reset) begin
+        span[source] <= 5'd0;
+      end else if (accept_hit[source]) begin
+        span[source] <= accept_span;
+      end
+    end
+  end
+
+  // Window drops in a row at an empty source. A run can only start while
+  // the occupancy is 0 and every accepted cell clears it, so the count of
+  // 31 alone tells that the next window drop resynchronizes the source.
+  logic [31:0][4:0] drop_run;
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 32; source++) begin
+      if (reset || accept_hit[source] || (resynchronize && decision_hit[source])) begin
+        drop_run[source] <= 5'd0;
+      end else if (drop_window && decision_hit[source] && occupancy[source] == 6'd0) begin
+        drop_run[source] <= drop_run[source] + 5'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int source = 0; source < 32; source++) begin
+      resync_armed[source] = (drop_run[source] == 5'd31);
     end
   end
 
@@ -208,13 +317,11 @@ module rab_state (
   end
 
   // Occupancy and XOFF
-  logic [31:0]      accept_hit;
   logic [31:0][2:0] late_hit;
 
   always_comb begin
     for (int source = 0; source < 32; source++) begin
-      accept_hit[source] = accept & (accept_source == 5'(source));
-      late_hit[source]   = '0;
+      late_hit[source] = '0;
       for (int bank = 0; bank < 4; bank++) begin
         late_hit[source] = late_hit[source] + 3'(late_pending[bank] & (late_source[bank] == 5'(source)));
       end
