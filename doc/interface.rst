@@ -113,7 +113,12 @@ source never settles and its first cell fixes E[s].
 Settling ends between ``SETTLE_TIME`` and ``SETTLE_TIME`` + 1 ticks after the
 synchronizing cell was at the pins, and the source can be granted from 4
 cycles later. A cell is judged by the settling state that holds one cycle
-after it is at the pins, as for the window. The value of ``SETTLE_TIME`` is
+after it is at the pins, as for the window, so a lowering takes effect only
+while the source still settles, and a cell that arrives as settling ends is
+judged by the ordinary rules. H[s] counts every accepted cell, including one
+accepted in the previous cycle that is not yet written. After the 32nd
+consecutive window drop of a source, the next cell is its first cell, even
+in the very next cycle. The value of ``SETTLE_TIME`` is
 taken when a source synchronizes, so a write changes only later settling
 periods. With the default of 32 ticks, the first cell of a source leaves at
 least 512 cycles after the source synchronized.

@@ -11,12 +11,17 @@ const
   TIMER_HOLD : 1;
   LATE_CHECK : 1;
 
+  -- A settling cell may lower E[s] only while every held cell stays inside
+  -- the window seen from the new E[s]. The fault run clears this bound.
+  SETTLE_BOUND : 1;
+
 type
   source_t : scalarset(SOURCES);
   seq_t : 0..SEQ_SPACE-1;
   slot_t : 0..WINDOW-1;
-  offset_t : 0..WINDOW + 1;
+  offset_t : 0..2 * WINDOW - 1;
   flight_t : 0..IN_FLIGHT-1;
+  drops_t : 0..WINDOW-1;
 
   write_t : record
     valid : boolean;
@@ -27,8 +32,11 @@ type
   source_state_t : record
     expected : seq_t;
     synchronized : boolean;
+    settling : boolean;
+    drops : drops_t;
     valid : array [slot_t] of boolean;
     memory : array [slot_t] of seq_t;
+    -- checker state
     held : array [seq_t] of boolean;
   end;
 
@@ -48,6 +56,24 @@ end;
 function slot_of(q : seq_t) : slot_t;
 begin
   return q % WINDOW;
+end;
+
+function occupied(s : source_t) : boolean;
+begin
+  return exists q : seq_t do source[s].held[q] end;
+end;
+
+-- Highest offset from E[s] of a held cell, 0 with none held
+function highest(s : source_t) : seq_t;
+var h : seq_t;
+begin
+  h := 0;
+  for q : seq_t do
+    if source[s].held[q] & distance(q, source[s].expected) > h then
+      h := distance(q, source[s].expected);
+    end;
+  end;
+  return h;
 end;
 
 function in_flight(s : source_t; q : seq_t) : boolean;
@@ -83,6 +109,8 @@ begin
   for s : source_t do
     source[s].expected := 0;
     source[s].synchronized := false;
+    source[s].settling := false;
+    source[s].drops := 0;
     for i : slot_t do
       source[s].valid[i] := false;
     end;
@@ -113,19 +141,37 @@ ruleset s : source_t; offset : offset_t do
   ==>
   var
     q : seq_t;
+    d : seq_t;
     accept : boolean;
     placed : boolean;
   begin
-    q := (source[s].expected + offset + SEQ_SPACE - 1) % SEQ_SPACE;
+    q := (source[s].expected + offset + SEQ_SPACE - (WINDOW - 1)) % SEQ_SPACE;
+    d := distance(source[s].expected, q);
     if !source[s].synchronized then
       accept := true;
       source[s].expected := q;
       source[s].synchronized := true;
+      source[s].settling := true;
+    elsif source[s].settling & d >= 1 & d <= WINDOW - 1 &
+          (SETTLE_BOUND = 0 | d + highest(s) <= WINDOW - 1) then
+      accept := true;
+      source[s].expected := q;
+    elsif distance(q, source[s].expected) >= WINDOW then
+      accept := false;
+      if !occupied(s) then
+        -- The drop that fills the count unsynchronizes the source at once.
+        if source[s].drops = WINDOW - 1 then
+          source[s].drops := 0;
+          source[s].synchronized := false;
+        else
+          source[s].drops := source[s].drops + 1;
+        end;
+      end;
     else
-      accept := distance(q, source[s].expected) < WINDOW &
-                !source[s].valid[slot_of(q)] & !in_flight(s, q);
+      accept := !source[s].valid[slot_of(q)] & !in_flight(s, q);
     end;
     if accept then
+      source[s].drops := 0;
       assert !source[s].held[q] "second copy of a cell accepted";
       source[s].held[q] := true;
       placed := false;
@@ -165,11 +211,18 @@ ruleset f : flight_t do
   end;
 end;
 
--- Release and skip
+-- Settling, release and skip
 
 ruleset s : source_t do
+  rule "settling ends"
+    source[s].settling
+  ==>
+    source[s].settling := false;
+  end;
+
   rule "head leaves"
-    source[s].synchronized & source[s].valid[slot_of(source[s].expected)]
+    source[s].synchronized & !source[s].settling &
+    source[s].valid[slot_of(source[s].expected)]
   ==>
   var
     e : seq_t;

@@ -18,6 +18,19 @@ const
   BANK_MASK : 1;
   READ_DELAY : 1;
 
+  -- Settling after synchronization and resynchronization after window drops.
+  -- The one-bank runs clear both to stay within their time limit.
+  SETTLING : 1;
+  RESYNC : 1;
+
+  -- Guards of settling and resynchronization, also 1 in the design
+  SETTLE_BOUND : 1;
+  LOWER_BYPASS : 1;
+  HIGHEST_BYPASS : 1;
+  RESYNC_BYPASS : 1;
+  SETTLE_RECHECK : 1;
+  SETTLED_READY : 1;
+
 type
   source_t : scalarset(SOURCES);
   seq_t : 0..SEQ_SPACE-1;
@@ -28,6 +41,7 @@ type
   entry_t : 0..WQ_DEPTH-1;
   wait_t : 0..WAIT_BOUND;
   occupancy_t : 0..OCCUPANCY_MAX;
+  drops_t : 0..WINDOW-1;
 
   cell_t : record
     valid : boolean;
@@ -42,6 +56,7 @@ type
     in_window : boolean;
     held : boolean;
     first : boolean;
+    lower : boolean;
   end;
 
   queue_t : record
@@ -59,6 +74,9 @@ type
   source_state_t : record
     expected : seq_t;
     synchronized : boolean;
+    settling : boolean;
+    highest : seq_t;
+    drops : drops_t;
     valid : array [slot_t] of boolean;
     memory : array [slot_t] of seq_t;
     rdy_head : boolean;
@@ -159,6 +177,33 @@ begin
   return c;
 end;
 
+-- Lowering in the decision stage, dropped if settling has ended since the lookup
+
+function lowers(n : state_t) : boolean;
+begin
+  return n.decide.valid & n.decide.lower &
+         (SETTLE_RECHECK = 0 | n.source[n.decide.source].settling);
+end;
+
+function accepts(n : state_t) : boolean;
+begin
+  return n.decide.valid &
+         (n.decide.first | lowers(n) | (n.decide.in_window & !n.decide.held));
+end;
+
+-- Window drop that fills the drop count of an empty source
+
+function unsynchronizes(n : state_t) : boolean;
+var s : source_t;
+begin
+  if !n.decide.valid then
+    return false;
+  end;
+  s := n.decide.source;
+  return RESYNC = 1 & !accepts(n) & !n.decide.in_window & n.source[s].synchronized &
+         n.source[s].occupancy = 0 & n.source[s].drops = WINDOW - 1;
+end;
+
 -- Clear every register and counter
 
 procedure core_reset(first : source_t);
@@ -176,6 +221,8 @@ begin
   for s : source_t do
     st.source[s].expected := 0;
     st.source[s].synchronized := false;
+    st.source[s].settling := false;
+    st.source[s].drops := 0;
     for i : slot_t do
       st.source[s].valid[i] := false;
     end;
@@ -194,8 +241,8 @@ end;
 procedure macro_write(n : state_t; s : source_t; q : seq_t; synchronizing : boolean);
 begin
   assert !n.source[s].valid[slot_of(q)] "write into a valid slot";
-  -- A synchronizing cell is checked against its own sequence, because E[s]
-  -- is set on the same edge as its direct write.
+  -- A synchronizing or lowering cell is checked against its own sequence,
+  -- because E[s] is set to it on the same edge as its direct write.
   if synchronizing | LATE_CHECK = 0 | distance(q, n.source[s].expected) < WINDOW then
     st.source[s].valid[slot_of(q)] := true;
     st.source[s].memory[slot_of(q)] := q;
@@ -218,6 +265,17 @@ rule "core reset"
 end;
 end;
 
+-- Settling ends on any edge, which covers every SETTLE_TIME and tick phase
+
+ruleset s : source_t do
+  rule "settling ends"
+    st.source[s].settling
+  ==>
+    st.source[s].settling := false;
+    undefine st.source[s].highest;
+  end;
+end;
+
 procedure clock(present : 0..1; cell_source : source_t; offset : offset_t; credit : 0..1; tick : 0..1);
 var
   n : state_t;
@@ -235,6 +293,8 @@ var
   b : bank_t;
   e : seq_t;
   synchronized : boolean;
+  settling : boolean;
+  highest : seq_t;
   hit : boolean;
   hold : boolean;
   later : boolean;
@@ -281,17 +341,28 @@ begin
   if n.decide.valid then
     s := n.decide.source;
     q := n.decide.seq;
-    if n.decide.first | (n.decide.in_window & !n.decide.held) then
+    if accepts(n) then
       assert !n.source[s].held[q] "second copy of a cell accepted";
       st.source[s].held[q] := true;
       st.source[s].occupancy := st.source[s].occupancy + 1;
+      st.source[s].drops := 0;
       if n.decide.first then
         st.source[s].expected := q;
         st.source[s].synchronized := true;
+        if SETTLING = 1 then
+          st.source[s].settling := true;
+          st.source[s].highest := q;
+        end;
+      elsif lowers(n) then
+        st.source[s].expected := q;
+      elsif n.source[s].settling then
+        if distance(q, n.source[s].expected) > distance(n.source[s].highest, n.source[s].expected) then
+          st.source[s].highest := q;
+        end;
       end;
       b := bank_of(q);
       if n.queue[b].count = 0 & !read_bank[b] then
-        macro_write(n, s, q, n.decide.first);
+        macro_write(n, s, q, n.decide.first | lowers(n));
       else
         assert st.queue[b].count < WQ_DEPTH "write queue overflow";
         st.queue[b].entry[st.queue[b].count].valid := true;
@@ -299,6 +370,12 @@ begin
         st.queue[b].entry[st.queue[b].count].seq := q;
         st.queue[b].count := st.queue[b].count + 1;
       end;
+    elsif unsynchronizes(n) then
+      st.source[s].synchronized := false;
+      st.source[s].drops := 0;
+    elsif RESYNC = 1 & !n.decide.in_window & n.source[s].synchronized &
+          n.source[s].occupancy = 0 then
+      st.source[s].drops := n.source[s].drops + 1;
     end;
   end;
 
@@ -314,18 +391,43 @@ begin
         hit := true;
       end;
     end;
-    if SYNC_BYPASS = 1 & !synchronized & n.decide.valid then
+    settling := n.source[s].settling;
+    if settling then
+      highest := n.source[s].highest;
+    end;
+
+    -- Bypass of the E[s] writes in the decision stage
+    if n.decide.valid then
       if n.decide.source = s then
-        synchronized := true;
-        e := n.decide.seq;
+        if SYNC_BYPASS = 1 & n.decide.first then
+          synchronized := true;
+          e := n.decide.seq;
+          if SETTLING = 1 then
+            settling := true;
+            highest := n.decide.seq;
+          end;
+        elsif LOWER_BYPASS = 1 & lowers(n) then
+          e := n.decide.seq;
+        elsif HIGHEST_BYPASS = 1 & settling & accepts(n) then
+          if distance(n.decide.seq, e) > distance(highest, e) then
+            highest := n.decide.seq;
+          end;
+        elsif RESYNC_BYPASS = 1 & unsynchronizes(n) then
+          synchronized := false;
+        end;
       end;
     end;
+
     st.decide.valid := true;
     st.decide.source := s;
     st.decide.seq := q;
     st.decide.in_window := distance(q, e) < WINDOW;
     st.decide.held := hit;
     st.decide.first := !synchronized;
+    st.decide.lower := false;
+    if synchronized & settling & distance(e, q) >= 1 & distance(e, q) <= WINDOW - 1 then
+      st.decide.lower := SETTLE_BOUND = 0 | distance(e, q) + distance(highest, e) <= WINDOW - 1;
+    end;
   else
     undefine st.decide;
     st.decide.valid := false;
@@ -344,7 +446,10 @@ begin
   -- Cycle 3 ready bits
   for k : source_t do
     e := n.source[k].expected;
-    st.source[k].rdy_head := n.source[k].valid[slot_of(e)];
+    -- A settling source reports no ready head, so the first grant after
+    -- settling ends sees ready bits taken from the final E[s].
+    st.source[k].rdy_head := n.source[k].valid[slot_of(e)] &
+                             (SETTLED_READY = 0 | !n.source[k].settling);
     st.source[k].rdy_next := n.source[k].valid[slot_of((e + 1) % SEQ_SPACE)];
   end;
 
@@ -375,7 +480,8 @@ begin
     else
       ready[k] := n.source[k].rdy_head;
     end;
-    eligible[k] := ready[k] & credit = 1 & !mask[bank_of(n.source[k].expected)];
+    eligible[k] := ready[k] & credit = 1 & !n.source[k].settling &
+                   !mask[bank_of(n.source[k].expected)];
   end;
   if eligible[n.favoured] then
     granted := true;
@@ -413,7 +519,7 @@ begin
 
   -- Ready head with credit must be granted
   for k : source_t do
-    if ready[k] & credit = 1 & !(granted & winner = k) then
+    if ready[k] & credit = 1 & !n.source[k].settling & !(granted & winner = k) then
       assert n.source[k].waiting < WAIT_BOUND "ready head not granted";
       st.source[k].waiting := n.source[k].waiting + 1;
     else
