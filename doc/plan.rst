@@ -230,3 +230,15 @@ cycle uses the address registered with the grant. With the hold in place
 the late check never fires, and its removal leaves the state count
 unchanged. It is kept as the second guard that the plan asks for, and
 ``LATE_COUNT`` is expected to stay 0.
+
+Settling and resynchronization (cases S1 and S3 of the design review) were
+added to both models afterwards. The lowering of E is a write in the
+decision stage, forwarded to the lookup stage like a synchronization, and
+its bound d + H <= 31 counts every accepted cell. Removing the bound, or the
+bypass of the lowering, of the highest held sequence or of the loss of
+synchronization, gives a slot conflict or a second copy of a cell. Judging
+the settling state again in the decision stage, or leaving the ready bits
+unmasked while a source settles, grants an empty head, so the RTL judges
+settling once, at the lookup, and masks the ready bits. The one-bank runs,
+the only ones that fill a write queue, run without settling to stay under
+the five-minute limit.
