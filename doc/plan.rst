@@ -236,9 +236,10 @@ added to both models afterwards. The lowering of E is a write in the
 decision stage, forwarded to the lookup stage like a synchronization, and
 its bound d + H <= 31 counts every accepted cell. Removing the bound, or the
 bypass of the lowering, of the highest held sequence or of the loss of
-synchronization, gives a slot conflict or a second copy of a cell. Judging
-the settling state again in the decision stage, or leaving the ready bits
-unmasked while a source settles, grants an empty head, so the RTL judges
-settling once, at the lookup, and masks the ready bits. The one-bank runs,
+synchronization, gives a slot conflict or a second copy of a cell. A lowering
+must still find the source settling when E is written, and the ready bits
+must stay masked while the source settles. Without either, an empty head is
+granted. The RTL therefore judges a lowering by the settling state as it
+will stand when E is written, and masks the ready bits. The one-bank runs,
 the only ones that fill a write queue, run without settling to stay under
 the five-minute limit.
