@@ -12,7 +12,7 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build" / "tb"
+BUILD = pathlib.Path(os.environ.get("BENCH_BUILD", ROOT / "build" / "tb"))
 BENCH_FILES = ["tb/rab_ref_model.sv", "tb/rab_tb.sv"]
 KIT_MODELS = ["asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",

@@ -11,6 +11,7 @@ package rab_tb_pkg;
   localparam logic [11:0] ADDR_CREDIT_LIMIT = 12'h001;
   localparam logic [11:0] ADDR_XOFF_THRESHOLD = 12'h002;
   localparam logic [11:0] ADDR_HEAD_TIMEOUT = 12'h003;
+  localparam logic [11:0] ADDR_SETTLE_TIME = 12'h004;
   localparam logic [11:0] ADDR_PRIORITY_LO = 12'h008;
   localparam logic [11:0] ADDR_PRIORITY_HI = 12'h009;
   localparam logic [11:0] ADDR_ACCEPT_COUNT = 12'h010;
@@ -22,6 +23,9 @@ package rab_tb_pkg;
   localparam logic [11:0] ADDR_SOURCE_STATUS = 12'h020;
 
   localparam logic [31:0] ID_VALUE = 32'h5241_4231;
+  localparam int SETTLE_TIME_RESET = 32;
+  localparam int TICK_CYCLES = 16;
+  localparam int RESYNC_DROPS = 32;
 
   // Counter indices, in address order from ACCEPT_COUNT
   localparam int CNT_ACCEPT = 0;
@@ -30,6 +34,12 @@ package rab_tb_pkg;
   localparam int CNT_LATE = 3;
   localparam int CNT_SKIP = 4;
   localparam int CNT_EGRESS = 5;
+
+  typedef enum int {
+    SETTLED,
+    SETTLING,
+    SETTLE_UNSURE
+  } settle_t;
 
   typedef enum int {
     OUTCOME_ACCEPT,
@@ -47,6 +57,12 @@ package rab_tb_pkg;
     bit synced[SOURCES];
     logic [11:0] expected[SOURCES];
     int occupancy[SOURCES];
+
+    // Settling from the synchronizing cell, and the run of window drops at an empty ring
+    longint synced_at[SOURCES];
+    int settle_length[SOURCES];
+    int drop_run[SOURCES];
+    int settle_ticks;
 
     // Held cells, keyed by source * 4096 + sequence
     logic [287:0] held[int];
@@ -68,6 +84,9 @@ package rab_tb_pkg;
     int skip_race_cycles;
     string error;
 
+    // Offers whose outcome depended on a settling edge that the specification leaves open
+    int unsure_offers;
+
     function new();
       skip_race_cycles = 20;
       reset();
@@ -78,7 +97,11 @@ package rab_tb_pkg;
         synced[s] = 0;
         expected[s] = '0;
         occupancy[s] = 0;
+        synced_at[s] = 0;
+        settle_length[s] = 0;
+        drop_run[s] = 0;
       end
+      settle_ticks = SETTLE_TIME_RESET;
       held.delete();
       offered_at.delete();
       foreach (count[i]) count[i] = 0;
@@ -128,6 +151,42 @@ package rab_tb_pkg;
       return seq_distance(seq, expected[source]);
     endfunction
 
+    // The tick phase is not visible at the ports, so settling is taken as certain only up to one tick
+    // short of SETTLE_TIME, and as over only one tick and a few cycles past it
+    function longint settle_sure_until(int source);
+      return synced_at[source] + TICK_CYCLES * (settle_length[source] - 1) - 2;
+    endfunction
+
+    function longint settle_over_by(int source);
+      return synced_at[source] + TICK_CYCLES * (settle_length[source] + 1) + 4;
+    endfunction
+
+    function settle_t settle_state(int source, longint cycle);
+      if (!synced[source] || settle_length[source] == 0 || cycle >= settle_over_by(source)) return SETTLED;
+      if (cycle < settle_sure_until(source)) return SETTLING;
+      return SETTLE_UNSURE;
+    endfunction
+
+    // Highest lead over the held cells of a source, leaving out cells offered after not_after
+    function int high_lead(int source, longint not_after = -1);
+      int high = 0;
+      for (int step = 0; step < WINDOW; step++) begin
+        int index = key(source, 12'(expected[source] + 12'(step)));
+        if (held.exists(index) && (not_after < 0 || offered_at[index] <= not_after)) high = step;
+      end
+      return high;
+    endfunction
+
+    function int behind(int source, logic [11:0] seq);
+      return seq_distance(expected[source], seq);
+    endfunction
+
+    // An older cell that a settling source takes, moving E back to it
+    function bit pulls_back(int source, logic [11:0] seq, longint not_after = -1);
+      int distance = behind(source, seq);
+      return distance >= 1 && distance < WINDOW && distance + high_lead(source, not_after) < WINDOW;
+    endfunction
+
     function outcome_t offer(logic [31:0] hdr, logic [255:0] data, longint cycle);
       int source = int'(hdr[4:0]);
       logic [11:0] seq = hdr[16:5];
@@ -136,8 +195,18 @@ package rab_tb_pkg;
       if (!synced[source]) begin
         synced[source] = 1;
         expected[source] = seq;
+        synced_at[source] = cycle;
+        settle_length[source] = settle_ticks;
+      end else if (settle_state(source, cycle) != SETTLED && pulls_back(source, seq)) begin
+        if (settle_state(source, cycle) == SETTLE_UNSURE) unsure_offers++;
+        expected[source] = seq;
       end else if (lead(source, seq) >= WINDOW) begin
         count[CNT_WINDOW]++;
+        if (occupancy[source] == 0) drop_run[source]++;
+        if (drop_run[source] >= RESYNC_DROPS) begin
+          synced[source] = 0;
+          drop_run[source] = 0;
+        end
         return OUTCOME_WINDOW;
       end else if (is_held(source, seq)) begin
         count[CNT_DUPLICATE]++;
@@ -147,6 +216,7 @@ package rab_tb_pkg;
       held[key(source, seq)] = {hdr, data};
       offered_at[key(source, seq)] = cycle;
       occupancy[source]++;
+      drop_run[source] = 0;
       count[CNT_ACCEPT]++;
       return OUTCOME_ACCEPT;
     endfunction
@@ -167,6 +237,12 @@ package rab_tb_pkg;
       if (held[key(source, seq)] !== {hdr, data}) begin
         error = $sformatf("source %0d sequence %0d left with header %08h, expected %08h, or a payload mismatch",
                           source, seq, hdr, held[key(source, seq)][287:256]);
+        return 0;
+      end
+
+      if (settle_length[source] != 0 && cycle < synced_at[source] + TICK_CYCLES * (settle_length[source] - 1)) begin
+        error = $sformatf("source %0d sequence %0d left in cycle %0d while settling, synchronized in cycle %0d with SETTLE_TIME %0d",
+                          source, seq, cycle, synced_at[source], settle_length[source]);
         return 0;
       end
 

@@ -105,6 +105,8 @@ module rab_tb;
   endfunction
 
   function automatic void finish_run();
+    if (model.unsure_offers != 0)
+      fail($sformatf("%0d cell(s) were offered at the edge of settling, where the outcome is open", model.unsure_offers));
     $display("RESULT %s: %0d error(s) in %0d core cycles", test_name, errors, cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -137,6 +139,10 @@ module rab_tb;
   longint worst_latency = 0;
   longint egress_cells = 0;
   longint last_egress_cycle = -1;
+
+  // Egress order of one source
+  int order_source = -1;
+  logic [11:0] order_seen[$];
 
   // Probe cell for latency cases
   int probe_source = -1;
@@ -183,12 +189,22 @@ module rab_tb;
     return 12'(spray_start[source] + index);
   endfunction
 
-  // Cells behind the released edge are certain window drops, so they may go too
+  // Cells behind the released edge are certain window drops once the source has settled, and while it
+  // settles they move E back. At the settling edge, or where a cell of the last few cycles sets the
+  // reach, an older cell waits.
   function automatic bit spray_allowed(int source, int index);
+    logic [11:0] seq = spray_seq(source, index);
     int lead;
     if (!model.synced[source]) return 1;
-    lead = model.lead(source, spray_seq(source, index));
-    return lead < SPRAY_LEAD_LIMIT || lead > SEQ_MOD - 100;
+    lead = model.lead(source, seq);
+    if (lead < SPRAY_LEAD_LIMIT) return 1;
+    if (lead <= SEQ_MOD - 100) return 0;
+    if (lead <= SEQ_MOD - WINDOW) return 1;
+    case (model.settle_state(source, cycle + 2))
+      SETTLED: return 1;
+      SETTLING: return model.pulls_back(source, seq) == model.pulls_back(source, seq, cycle - 4);
+      default: return !model.pulls_back(source, seq, cycle - 4);
+    endcase
   endfunction
 
   // Picks the next index of a source within the displacement bound; -1 when it must wait
@@ -310,6 +326,8 @@ module rab_tb;
         core_reset_asserted_at = cycle;
         core_reset_released_at = -1;
         model.reset();
+
+        // The traffic manager drops this port's cells and pending credits with the same reset
         tm_held = 0;
         tm_due.delete();
         limit_now = 32;
@@ -343,6 +361,8 @@ module rab_tb;
       if (ig_valid && int'(ig_hdr[4:0]) == probe_source && ig_hdr[16:5] == probe_seq) probe_offered_at = cycle;
       if (eg_valid === 1'b1 && int'(eg_hdr[4:0]) == probe_source && eg_hdr[16:5] == probe_seq)
         probe_latency = cycle - probe_offered_at;
+
+      if (eg_valid === 1'b1 && int'(eg_hdr[4:0]) == order_source) order_seen.push_back(eg_hdr[16:5]);
 
       if (ig_valid && (trace_source == 32 || int'(ig_hdr[4:0]) == trace_source))
         $display("trace %0d: in  source %0d sequence %0d%s, ig_xoff %08h", cycle, ig_hdr[4:0], ig_hdr[16:5],
@@ -469,6 +489,7 @@ module rab_tb;
     shadow[ADDR_CREDIT_LIMIT] = 32;
     shadow[ADDR_XOFF_THRESHOLD] = 24;
     shadow[ADDR_HEAD_TIMEOUT] = 0;
+    shadow[ADDR_SETTLE_TIME] = SETTLE_TIME_RESET;
     shadow[ADDR_PRIORITY_LO] = 0;
     shadow[ADDR_PRIORITY_HI] = 0;
   endfunction
@@ -477,7 +498,7 @@ module rab_tb;
     case (address)
       ADDR_CREDIT_LIMIT: return 32'h7f;
       ADDR_XOFF_THRESHOLD: return 32'h3f;
-      ADDR_HEAD_TIMEOUT: return 32'hff;
+      ADDR_HEAD_TIMEOUT, ADDR_SETTLE_TIME: return 32'hff;
       ADDR_PRIORITY_LO, ADDR_PRIORITY_HI: return 32'hffff_ffff;
       default: return 32'h0;
     endcase
@@ -493,6 +514,7 @@ module rab_tb;
     end
     reg_access(1'b1, address, data, unused, done);
     if (done && shadow.exists(address)) shadow[address] = data & field_mask(address);
+    if (done && address == ADDR_SETTLE_TIME) model.settle_ticks = int'(data & 32'hff);
     if (address == ADDR_CREDIT_LIMIT) begin
       limit_now = value;
       limit_settle_at = cycle + 16;
@@ -544,10 +566,30 @@ module rab_tb;
     end
   endtask
 
+  // Cycles until every synchronized source has surely settled
+  function automatic int settle_remaining();
+    longint remaining = 0;
+    for (int source = 0; source < SOURCES; source++)
+      if (model.settle_state(source, cycle) != SETTLED && model.settle_over_by(source) - cycle > remaining)
+        remaining = model.settle_over_by(source) - cycle;
+    return int'(remaining);
+  endfunction
+
+  task automatic wait_settled();
+    core_cycles(settle_remaining());
+  endtask
+
+  function automatic int synced_sources();
+    int total = 0;
+    for (int source = 0; source < SOURCES; source++) total += model.synced[source];
+    return total;
+  endfunction
+
   // Waits until every accepted entry has left and the traffic manager has its credits back
   task automatic wait_drained(input int timeout, input string what);
     int waited = 0;
     wait_offered();
+    timeout += settle_remaining();
     while (model.held_total() != 0 || (tm_held != 0 && !tm_hold)) begin
       @(negedge core_clk);
       waited++;
@@ -611,15 +653,22 @@ module rab_tb;
   task automatic check_status(input int source, input string what);
     logic [31:0] value;
     logic [31:0] expected = '0;
+    settle_t at_request = model.settle_state(source, cycle);
+    settle_t at_answer;
     reg_read(ADDR_SOURCE_STATUS + 12'(source), value);
+    at_answer = model.settle_state(source, cycle);
     expected[11:0] = model.synced[source] ? model.expected[source] : 12'h0;
     expected[21:16] = 6'(model.occupancy[source]);
     expected[24] = model.synced[source];
     expected[25] = model.occupancy[source] >= int'(shadow[ADDR_XOFF_THRESHOLD]);
+    if (at_request == SETTLING && at_answer == SETTLING) expected[26] = 1'b1;
+    else if (at_request == SETTLED && at_answer == SETTLED) expected[26] = 1'b0;
+    else expected[26] = value[26];
     if (!model.synced[source]) expected[11:0] = value[11:0];
     if (value !== expected)
-      fail($sformatf("%s: SOURCE_STATUS[%0d] reads %08h, expected %08h (E %0d, occupancy %0d, synchronized %0d)",
-                     what, source, value, expected, model.expected[source], model.occupancy[source], model.synced[source]));
+      fail($sformatf("%s: SOURCE_STATUS[%0d] reads %08h, expected %08h (E %0d, occupancy %0d, synchronized %0d, %s)",
+                     what, source, value, expected, model.expected[source], model.occupancy[source], model.synced[source],
+                     at_answer.name()));
   endtask
 
   // Start of every run

@@ -26,6 +26,24 @@
     core_cycles(4);
   endtask
 
+  // The first cell of a source waits out SETTLE_TIME before it is granted
+  task automatic settle_probe(input int source, input string what);
+    int ticks = model.settle_ticks;
+    int earliest = ticks == 0 ? LATENCY_IDLE : TICK_CYCLES * (ticks - 1);
+    int latest = ticks == 0 ? LATENCY_IDLE : TICK_CYCLES * (ticks + 1) + LATENCY_IDLE + 4;
+    probe_source = source;
+    probe_seq = 12'($urandom_range(0, 4095));
+    probe_latency = -1;
+    offer(source, probe_seq);
+    wait_probe(latest + 40);
+    if (probe_latency < 0) fail($sformatf("%s: first cell of source %0d never left", what, source));
+    else if (probe_latency < earliest || probe_latency > latest)
+      fail($sformatf("%s: first cell of source %0d left %0d cycles after it was offered, expected %0d to %0d",
+                     what, source, probe_latency, earliest, latest));
+    probe_source = -1;
+    core_cycles(4);
+  endtask
+
   // Sustained spray from 32 sources
   task automatic run_workload();
     longint start_cycle;
@@ -33,6 +51,13 @@
     longint permille;
     watchdog_cycles = 20000;
     start_run(64, 16);
+
+    // Every source synchronizes and settles before the spray runs in earnest, so that the backlog of the
+    // settling time is not counted as throughput
+    spray_on = 1;
+    while (synced_sources() != SOURCES) @(negedge core_clk);
+    spray_stop();
+    wait_drained(2000, "workload settling");
 
     spray_on = 1;
     core_cycles(1000);
@@ -158,6 +183,11 @@
     watchdog_cycles = 40000;
     start_run(64, 16);
 
+    // Settle every source, timing the first
+    settle_probe(0, "settling");
+    for (int source = 1; source < SOURCES; source++) offer(source, 12'($urandom_range(0, 4095)));
+    wait_drained(200, "settling");
+
     // Idle block, every source and bank
     for (int round = 0; round < 3; round++)
       for (int source = 0; source < SOURCES; source++) idle_latency(source, "idle");
@@ -176,11 +206,12 @@
 
   // Register map, reset values and handshake
   task automatic run_registers();
-    logic [11:0] rw_registers[5] = '{ADDR_CREDIT_LIMIT, ADDR_XOFF_THRESHOLD, ADDR_HEAD_TIMEOUT,
-                                     ADDR_PRIORITY_LO, ADDR_PRIORITY_HI};
-    logic [11:0] unmapped[14] = '{12'h004, 12'h005, 12'h007, 12'h00a, 12'h00f, 12'h016, 12'h01f,
+    logic [11:0] rw_registers[6] = '{ADDR_CREDIT_LIMIT, ADDR_XOFF_THRESHOLD, ADDR_HEAD_TIMEOUT,
+                                     ADDR_SETTLE_TIME, ADDR_PRIORITY_LO, ADDR_PRIORITY_HI};
+    logic [11:0] unmapped[14] = '{12'h006, 12'h005, 12'h007, 12'h00a, 12'h00f, 12'h016, 12'h01f,
                                   12'h040, 12'h041, 12'h100, 12'h420, 12'h800, 12'hfe0, 12'hfff};
     logic [31:0] value;
+    logic [31:0] drops;
     longint before_request;
     longint after_ack;
     watchdog_cycles = 60000;
@@ -204,6 +235,7 @@
     reg_write(ADDR_CREDIT_LIMIT, 32);
     reg_write(ADDR_XOFF_THRESHOLD, 24);
     reg_write(ADDR_HEAD_TIMEOUT, 0);
+    reg_write(ADDR_SETTLE_TIME, SETTLE_TIME_RESET);
     reg_write(ADDR_PRIORITY_LO, 32'h1b1b_e4e4);
     reg_write(ADDR_PRIORITY_HI, 32'h4e4e_b1b1);
 
@@ -227,9 +259,12 @@
     for (int step = 0; step < 4; step++) expect_reg(ADDR_PRIORITY_LO, 32'h0, "back-to-back");
     reg_write(ADDR_PRIORITY_HI, 32'h0);
 
-    // Counter events and clear on write
+    // Counter events and clear on write, on a source that settles first
     for (int step = 0; step < 10; step++) offer(2, 12'(100 + step));
+    wait_offered();
+    check_status(2, "settling");
     wait_drained(300, "counters");
+    check_status(2, "settled");
     offer(2, 12'd50);
     offer(2, 12'd90);
     offer(2, 12'd200);
@@ -289,6 +324,26 @@
     model.skip_enabled = 0;
     check_counters("after clears");
 
+    // Short settling still takes an older cell, and SETTLE_TIME 0 takes none
+    reg_read(ADDR_WINDOW_DROP_COUNT, drops);
+    reg_write(ADDR_SETTLE_TIME, 3);
+    settle_probe(3, "SETTLE_TIME 3");
+    offer(5, 12'd700);
+    offer(5, 12'd699);
+    wait_drained(100, "SETTLE_TIME 3");
+    check_status(5, "SETTLE_TIME 3");
+    reg_write(ADDR_SETTLE_TIME, 0);
+    settle_probe(4, "SETTLE_TIME 0");
+    check_status(4, "SETTLE_TIME 0");
+    offer(6, 12'd800);
+    offer(6, 12'd799);
+    wait_drained(100, "SETTLE_TIME 0");
+    check_status(6, "SETTLE_TIME 0");
+    expect_reg(ADDR_WINDOW_DROP_COUNT, drops + 1, "older cell with SETTLE_TIME 0");
+    expect_reg(ADDR_SETTLE_TIME, 0, "SETTLE_TIME 0");
+    reg_write(ADDR_SETTLE_TIME, SETTLE_TIME_RESET);
+    check_counters("settling");
+
     // Clear while a cell is accepted in every cycle
     spray_on = 1;
     core_cycles(300);
@@ -306,6 +361,8 @@
   // CREDIT_LIMIT changed in traffic
   task automatic run_credits();
     int limits[6] = '{16, 1, 64, 127, 8, 32};
+    longint cells_before;
+    longint first_out;
     watchdog_cycles = 40000;
     start_run(64, 16);
 
@@ -330,14 +387,27 @@
     tm_hold = 0;
     wait_drained(400, "limit 4");
 
-    // Limits above 64 are held exactly as well
-    reg_write(ADDR_CREDIT_LIMIT, 100);
+    // Limits above 64 are held exactly as well, and with no write queued the grants come in every cycle
+    reg_write(ADDR_CREDIT_LIMIT, 0);
     tm_hold = 1;
     for (int source = 8; source < 13; source++)
       for (int step = 0; step < 22; step++) offer(source, 12'(model.expected[source] + 12'(step)));
     wait_offered();
+    core_cycles(10);
+    cells_before = egress_cells;
+    first_out = -1;
+    fork
+      reg_write(ADDR_CREDIT_LIMIT, 100);
+      for (int waited = 0; waited < 400 && egress_cells < cells_before + 100; waited++) begin
+        @(negedge core_clk);
+        if (first_out < 0 && egress_cells != cells_before) first_out = last_egress_cycle;
+      end
+    join
     core_cycles(60);
+    $display("limit 100 from a backlog: 100 cells out in %0d cycles", last_egress_cycle - first_out);
     if (tm_held != 100) fail($sformatf("limit 100 with credits held back: traffic manager holds %0d cells", tm_held));
+    else if (last_egress_cycle - first_out > 100 + 8)
+      fail($sformatf("limit 100 with 110 cells ready: 100 cells took %0d cycles at the egress pins", last_egress_cycle - first_out));
     tm_hold = 0;
     wait_drained(600, "limit 100");
     reg_write(ADDR_CREDIT_LIMIT, 4);
@@ -363,6 +433,69 @@
     reg_write(ADDR_CREDIT_LIMIT, 32);
     wait_drained(400, "limit 0");
     check_counters("credits");
+  endtask
+
+  // Cells far ahead of the window or behind what has left
+  task automatic offer_drops(input int source, input int count);
+    for (int step = 0; step < count; step++)
+      offer(source, 12'(model.expected[source] + 12'(step % 2 == 0 ? 100 + step : -40 - step)));
+  endtask
+
+  // A source with an empty ring resynchronizes after 32 window drops in a row
+  task automatic resync_cases();
+    int displaced[6] = '{2, 0, 1, 4, 3, 5};
+    logic [11:0] first;
+    reg_write(ADDR_WINDOW_DROP_COUNT, 32'h0);
+    model.clear_counter(CNT_WINDOW);
+    for (int source = 20; source < 24; source++)
+      for (int step = 0; step < 4; step++) offer(source, 12'(1000 * (source - 19) + step));
+    wait_drained(200, "resync sources");
+
+    // 31 drops leave it synchronized, an accepted cell clears the run, and the 32nd drop in a row resynchronizes
+    offer_drops(20, 31);
+    wait_offered();
+    check_status(20, "after 31 window drops");
+    idle_latency(20, "after 31 window drops");
+    offer_drops(20, 31);
+    wait_offered();
+    idle_latency(20, "after 31 more window drops");
+    offer_drops(20, 32);
+    wait_offered();
+    check_status(20, "after 32 window drops");
+    if (model.synced[20]) fail("bench: source 20 still synchronized after 32 window drops");
+    settle_probe(20, "first cell after resynchronization");
+    check_status(20, "resynchronized");
+
+    // 32 cells lost, then displaced cells that the new settling time takes back
+    first = 12'(model.expected[21] + 12'd32);
+    for (int step = 0; step < 32; step++) offer(21, 12'(first + 12'(step)));
+    wait_offered();
+    first = 12'(first + 12'd32);
+    order_source = 21;
+    order_seen.delete();
+    foreach (displaced[index]) offer(21, 12'(first + 12'(displaced[index])));
+    wait_drained(100, "resynchronized after 32 lost cells");
+    if (order_seen.size() != 6) fail($sformatf("source 21: %0d of 6 cells left after resynchronization", order_seen.size()));
+    foreach (order_seen[index])
+      if (order_seen[index] != 12'(first + 12'(index)))
+        fail($sformatf("source 21: cell %0d out after resynchronization is sequence %0d, expected %0d",
+                       index, order_seen[index], 12'(first + 12'(index))));
+    order_source = -1;
+
+    // The sender restarts at sequence 0
+    for (int step = 0; step < 40; step++) offer(22, 12'(step));
+    wait_drained(100, "sequence restart");
+    check_status(22, "sequence restart");
+
+    // Drops while cells are held do not count
+    offer(23, 12'(model.expected[23] + 12'd1));
+    offer_drops(23, 40);
+    offer(23, model.expected[23]);
+    wait_drained(100, "drops while held");
+    check_status(23, "drops while held");
+
+    expect_reg(ADDR_WINDOW_DROP_COUNT, 31 + 31 + 32 + 32 + 32 + 40, "resynchronization drops");
+    check_counters("resynchronization");
   endtask
 
   // Window, duplicates and accounting
@@ -436,6 +569,8 @@
     wait_drained(300, "late offers");
     check_counters("window, final");
     for (int source = 0; source < 16; source++) check_status(source, "window, final");
+
+    resync_cases();
   endtask
 
   // Priority, then least recently granted
@@ -495,6 +630,7 @@
         for (int source = 0; source < SOURCES; source++) offer(source, 12'(base[source] + 12'(step)));
       wait_offered();
       core_cycles(20);
+      wait_settled();
 
       // Release and follow the order at the pins
       priority_phase = phase;
@@ -728,6 +864,87 @@
     leave_pending = 0;
   endtask
 
+  // Indices 0 to 31 in an order that puts no cell more than 16 places from its own. Pattern 0 is random
+  // from index first, pattern 1 sends the upper half first, so that index 0 meets the reach of exactly
+  // 31, and pattern 2 counts down from 16 before going on from 17.
+  function automatic void displaced_order(input int pattern, input int first, output int order[32]);
+    bit sent[32];
+    int low = 0;
+    if (pattern == 1) begin
+      foreach (order[position]) order[position] = (position + 16) % 32;
+      return;
+    end
+    if (pattern == 2) begin
+      foreach (order[position]) order[position] = position <= 16 ? 16 - position : position;
+      return;
+    end
+    foreach (sent[index]) sent[index] = 0;
+    for (int position = 0; position < 32; position++) begin
+      int choices[$];
+      int index;
+      if (position == 0) index = first;
+      else if (position - low >= SPRAY_DISPLACEMENT) index = low;
+      else begin
+        for (int offset = 0; offset <= SPRAY_DISPLACEMENT && low + offset < 32; offset++)
+          if (!sent[low + offset]) choices.push_back(low + offset);
+        index = choices[$urandom_range(0, choices.size() - 1)];
+      end
+      order[position] = index;
+      sent[index] = 1;
+      while (low < 32 && sent[low]) low++;
+    end
+  endfunction
+
+  // Out-of-order delivery just after the block leaves reset, with every source
+  task automatic reordered_after_reset(input string what);
+    int others[$];
+    int order[4][32];
+    logic [11:0] start[4];
+
+    // Source 5 delivers 2, 0, 1, 3
+    order_source = 5;
+    order_seen.delete();
+    offer(5, 12'd2);
+    offer(5, 12'd0);
+    offer(5, 12'd1);
+    offer(5, 12'd3);
+
+    // On source 6 an older cell that would put a held cell out of the window is dropped
+    offer(6, 12'd10);
+    offer(6, 12'd40);
+    offer_gap(2);
+    offer(6, 12'd8);
+    offer(6, 12'd9);
+    offer_gap(2);
+    offer(6, 12'd7);
+    for (int step = 11; step < 40; step++) offer(6, 12'(step));
+
+    // The other sources four at a time, each with 32 cells displaced by up to 16 places
+    for (int source = 0; source < SOURCES; source++) if (source != 5 && source != 6) others.push_back(source);
+    while (others.size() != 0) begin
+      int group = others.size() < 4 ? others.size() : 4;
+      for (int member = 0; member < group; member++) begin
+        displaced_order(others[member] % 3, member == 0 ? SPRAY_DISPLACEMENT : $urandom_range(1, SPRAY_DISPLACEMENT),
+                        order[member]);
+        start[member] = member == 0 ? 12'd4090 : 12'($urandom_range(0, 4095));
+      end
+      for (int position = 0; position < 32; position++)
+        for (int member = 0; member < group; member++)
+          offer(others[member], 12'(start[member] + 12'(order[member][position])));
+      repeat (group) void'(others.pop_front());
+    end
+    wait_drained(2000, what);
+
+    if (order_seen.size() != 4) fail($sformatf("%s: %0d of the 4 cells of source 5 left", what, order_seen.size()));
+    foreach (order_seen[index])
+      if (order_seen[index] != 12'(index))
+        fail($sformatf("%s: cell %0d of source 5 out is sequence %0d, expected %0d", what, index, order_seen[index], index));
+    order_source = -1;
+    expect_reg(ADDR_WINDOW_DROP_COUNT, 2, $sformatf("%s, window drops", what));
+    expect_reg(ADDR_EGRESS_COUNT, 4 + 32 + 30 * 32, $sformatf("%s, cells out", what));
+    check_counters(what);
+  endtask
+
   // Core reset alone in traffic
   task automatic run_core_reset();
     logic [31:0] value;
@@ -735,11 +952,21 @@
     watchdog_cycles = 40000;
     start_run(64, 16);
     tm_credit_in_reset = 1;
-    spray_in_reset = 1;
 
+    // Cells out of order from power-up and from a quiet core reset, after which credits for nothing arrive
+    reordered_after_reset("after power-up");
+    pulse_core_reset(CORE_RESET_MIN);
+    tm_spurious = 8;
+    while (in_core_reset || !core_rst_n) @(negedge core_clk);
+    reordered_after_reset("after a core reset");
+    pulse_core_reset(CORE_RESET_MIN);
+    while (in_core_reset || !core_rst_n) @(negedge core_clk);
+
+    spray_in_reset = 1;
     for (int round = 0; round < 3; round++) begin
       longint left_at;
       reg_write(ADDR_CREDIT_LIMIT, 40);
+      reg_write(ADDR_SETTLE_TIME, 40);
       reg_write(ADDR_PRIORITY_LO, 32'h1234_5678);
       spray_on = 1;
       core_cycles(400 + $urandom_range(0, 40));
@@ -750,6 +977,7 @@
         begin
           if (round == 0) core_cycles(3);
           pulse_core_reset(CORE_RESET_MIN);
+          tm_spurious = 8;
         end
         begin
           if (round == 1) core_cycles(10);
@@ -773,7 +1001,9 @@
       model.skip_enabled = 1;
       reg_write(ADDR_HEAD_TIMEOUT, 2);
 
-      // With credits held back the block grants exactly up to the limit: the count restarted at 0
+      // With credits held back the block grants exactly up to the limit. The count restarted at 0 and took
+      // none of the credits that came with nothing outstanding.
+      wait_settled();
       core_cycles(150);
       if (tm_held != 32 && model.ready_cells() != 0)
         fail($sformatf("core reset %0d: traffic manager holds %0d cells after the reset with %0d cells ready, expected 32",
@@ -788,10 +1018,19 @@
 
       expect_reg(ADDR_XOFF_THRESHOLD, 32'd20 + 32'(round), "write during core reset");
       expect_reg(ADDR_CREDIT_LIMIT, 32, "CREDIT_LIMIT after core reset");
+      expect_reg(ADDR_SETTLE_TIME, SETTLE_TIME_RESET, "SETTLE_TIME after core reset");
       expect_reg(ADDR_PRIORITY_LO, 0, "PRIORITY_LO after core reset");
       check_counters($sformatf("core reset %0d", round));
       for (int source = 0; source < SOURCES; source += 5) check_status(source, "after core reset");
     end
+
+    // A quiet core reset after a write, with no request up, leaves the reset values
+    reg_write(ADDR_PRIORITY_HI, 32'h9abc_def0);
+    core_cycles(40);
+    pulse_core_reset(CORE_RESET_MIN);
+    while (in_core_reset || !core_rst_n) @(negedge core_clk);
+    core_cycles(40);
+    expect_reg(ADDR_PRIORITY_HI, 32'h0, "PRIORITY_HI after a quiet core reset");
   endtask
 
   // Register port reset alone, in traffic and in each cycle of a transfer
@@ -802,6 +1041,8 @@
     watchdog_cycles = 60000;
     start_run(64, 16);
     spray_on = 1;
+    while (synced_sources() != SOURCES) @(negedge core_clk);
+    wait_settled();
     core_cycles(200);
 
     for (int offset = 0; offset < 22; offset++) begin
