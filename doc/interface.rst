@@ -287,7 +287,7 @@ Address  Name                      Mode  Reset       Bits
 0x013    ``LATE_COUNT``            RC    0           [31:0] cells that left the window while waiting to be written
 0x014    ``SKIP_COUNT``            RC    0           [31:0] heads skipped by the head timeout
 0x015    ``EGRESS_COUNT``          RC    0           [31:0] cells sent on the egress pins
-0x020+s  ``SOURCE_STATUS[s]``      RO    0           [11:0] E[s], [21:16] occupancy, [24] synchronized, [25] ig_xoff[s], [26] settling
+0x020+s  ``SOURCE_STATUS[s]``      RO    0           [11:0] E[s], [21:16] occupancy, [24] synchronized, [25] ig_xoff[s], [26] settling (0 while unsynchronized)
 =======  ========================  ====  ==========  =========================================================
 
 Priority 3 is the highest. RC counters count up and wrap at 2\ :sup:`32`;
