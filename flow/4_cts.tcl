@@ -50,8 +50,9 @@ if {[llength $free_sinks] > 0} {
 
 # Regional gate size
 # The wrappers instantiate ICGx2, which gave a 185 ps edge into a bank's tree. The
-# gates are swapped to ICGx4, which has the same pins and function.
-set gate_cell ICGx4_ASAP7_75t_L
+# gates are swapped to ICGx8DC, which has the same pins and function and is strong
+# enough to drive the first level of its tree without a root buffer.
+set gate_cell ICGx8DC_ASAP7_75t_L
 foreach gate $gates {
   $gate swapMaster [[ord::get_db] findMaster $gate_cell]
 }
@@ -124,6 +125,45 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none {*}$cts_args
+
+# Root buffers below the gates
+# The tree builder starts each net with a root buffer beside its driver, one stage of
+# about 40 ps under every gate and under the free branch driver. The buffer is taken
+# out and its loads are moved onto the driver's net, which keeps the gate net names.
+proc bypass_root_buffer {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![clock_repeater $buffer]} {
+    return 0
+  }
+  set tree [output_net $buffer]
+  foreach iterm [$tree getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $tree
+  return 1
+}
+
+set bypassed 0
+foreach gate $gates {
+  incr bypassed [bypass_root_buffer [[gate_pin $gate GCLK] getNet]]
+}
+if {$free_net ne ""} {
+  incr bypassed [bypass_root_buffer [[ord::get_db_block] findNet $free_net]]
+}
+puts "root buffers taken out: $bypassed"
 
 # Macro leaves
 # Each bank's memories get a feeder beside the gate and a leaf buffer on the spot kept
@@ -264,19 +304,35 @@ if {[llength [clock_fanout $register_port_clock]] > 0} {
   lappend branches [list cfg_clk "" $register_port_clock]
 }
 
-# The target is the latest branch as built, and it never moves, so that a branch
-# that overshoots by one buffer does not pull the others after it.
-set balance_tolerance 8.0
-set target 0.0
+# The target is the arrival of the latest branch as built, which is never padded. It
+# is read again every round, because a delay buffer ahead of a gate unloads the trunk
+# tap that the gate shares with others, and that once made the latest branch 10 ps
+# early. A branch that overshoots by one buffer does not raise the target.
+# One delay buffer ahead of an ICGx8DC adds about 30 ps, so a branch is padded only
+# when it is more than half of that early. Closer, one more buffer would leave it
+# further from the target than it is.
+set balance_tolerance 15.0
+set reference ""
+set latest 0.0
 foreach branch $branches {
   lassign $branch name pin net
-  set target [expr {max($target, [branch_arrival $net])}]
+  set arrival [branch_arrival $net]
+  puts [format "branch %-40s built %6.1f ps" $name $arrival]
+  if {$arrival > $latest} {
+    set latest $arrival
+    set reference $net
+  }
 }
 for {set round 0} {$round < 24} {incr round} {
-  set added 0
+  set arrivals {}
   foreach branch $branches {
+    lappend arrivals [branch_arrival [lindex $branch 2]]
+  }
+  set target [branch_arrival $reference]
+  set added 0
+  foreach branch $branches arrival $arrivals {
     lassign $branch name pin net
-    if {$target - [branch_arrival $net] <= $balance_tolerance} {
+    if {$target - $arrival <= $balance_tolerance} {
       continue
     }
     if {$pin eq ""} {
@@ -290,7 +346,7 @@ for {set round 0} {$round < 24} {incr round} {
     }
     incr added
   }
-  puts "balance round $round: $added delay buffers"
+  puts [format "balance round %d: target %.1f ps, %d delay buffers" $round $target $added]
   if {$added == 0} {
     break
   }
