@@ -159,6 +159,9 @@ module rab_tb;
   int tm_held = 0;
   longint tm_due[$];
   bit tm_hold = 0;
+
+  // The header and payload carry no meaning while ig_valid is low. With this set they keep the last cell.
+  bit idle_bus_hold = 0;
   int tm_latency = CREDIT_LATENCY;
   int tm_latency_spread = 0;
   int tm_spurious = 0;
@@ -279,8 +282,10 @@ module rab_tb;
     end else if (ingress_queue.size() != 0) entry = ingress_queue.pop_front();
     else if (spray_on) void'(spray_next(entry));
     ig_valid <= entry[288];
-    ig_hdr <= entry[288] ? entry[287:256] : 32'h0;
-    ig_data <= entry[288] ? entry[255:0] : 256'h0;
+    if (entry[288] || !idle_bus_hold) begin
+      ig_hdr <= entry[288] ? entry[287:256] : 32'h0;
+      ig_data <= entry[288] ? entry[255:0] : 256'h0;
+    end
 
     // Credit return
     if (tm_credit_in_reset && (in_core_reset || !core_rst_n)) eg_credit <= 1'b1;

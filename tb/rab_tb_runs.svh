@@ -410,6 +410,20 @@
       fail($sformatf("limit 100 with 110 cells ready: 100 cells took %0d cycles at the egress pins", last_egress_cycle - first_out));
     tm_hold = 0;
     wait_drained(600, "limit 100");
+
+    // Idle latency with 60 cells outstanding under limit 100, first with the credits held back and then
+    // while they come back one a cycle
+    reg_write(ADDR_CREDIT_LIMIT, 100);
+    tm_hold = 1;
+    for (int step = 0; step < 60; step++) offer(21, 12'(model.expected[21] + 12'(step)));
+    wait_offered();
+    core_cycles(80);
+    if (tm_held != 60) fail($sformatf("limit 100 with 60 cells sent and credits held back: traffic manager holds %0d cells", tm_held));
+    idle_latency(26, "limit 100, 60 cells outstanding");
+    idle_latency(27, "limit 100, 61 cells outstanding");
+    tm_hold = 0;
+    idle_latency(28, "limit 100, credits coming back");
+    wait_drained(600, "limit 100, 63 cells outstanding");
     reg_write(ADDR_CREDIT_LIMIT, 4);
 
     // Credits with nothing outstanding are ignored
@@ -807,6 +821,32 @@
       skips++;
       wait_drained(100, "head timeout");
     end
+
+    // The missing head is placed at index 0, and the last cell offered is a window drop at E + 32 of the
+    // same index. The idle ingress bus then shows either that cell or a header of zeros, both with the
+    // index of the missing head, and the skip must still come on time.
+    for (int pass = 0; pass < 2; pass++)
+    for (int source = 0; source < SOURCES; source++) begin
+      logic [11:0] head = (model.expected[source] + 12'd31) & 12'hfe0;
+      for (logic [11:0] seq = model.expected[source]; seq != head; seq++) offer(source, seq);
+      wait_drained(100, "head timeout alignment");
+      idle_bus_hold = pass == 1;
+      probe_source = source;
+      probe_seq = 12'(head + 12'd1);
+      probe_latency = -1;
+      offer(source, 12'(head + 12'd1));
+      offer(source, 12'(head + 12'd32));
+      wait_probe(16 * (timeout_ticks + 1) + 40);
+      if (probe_latency < 0)
+        fail($sformatf("head timeout after a window drop: source %0d sequence %0d never left", source, probe_seq));
+      else if (probe_latency < 16 * timeout_ticks || probe_latency > 16 * (timeout_ticks + 1) + 14)
+        fail($sformatf("head timeout after a window drop: source %0d sequence %0d left %0d cycles after it was offered, expected %0d to %0d",
+                       source, probe_seq, probe_latency, 16 * timeout_ticks, 16 * (timeout_ticks + 1) + 14));
+      probe_source = -1;
+      wait_drained(100, "head timeout after a window drop");
+    end
+    idle_bus_hold = 0;
+    check_counters("head timeout after a window drop");
 
     // The head arrives in each cycle around the timeout
     for (int delay = 0; delay < 48; delay++) begin
