@@ -55,7 +55,9 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [

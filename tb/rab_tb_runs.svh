@@ -585,6 +585,117 @@
     for (int source = 0; source < 16; source++) check_status(source, "window, final");
 
     resync_cases();
+
+    foreach (VECTOR_CASES[index]) vector_case(VECTOR_CASES[index]);
+  endtask
+
+  // Generated vectors from the Python reference model, each run from a core reset
+  localparam int VECTOR_WORDS = 8192;
+  localparam string VECTOR_CASES[5] = '{"reorder", "window", "resync", "random_1", "random_2"};
+
+  bit vector_watch = 0;
+  logic [31:0] vector_seen_header[SOURCES][$];
+  logic [255:0] vector_seen_data[SOURCES][$];
+
+  always @(posedge core_clk)
+    if (checks_on && vector_watch && eg_valid === 1'b1) begin
+      vector_seen_header[eg_hdr[4:0]].push_back(eg_hdr);
+      vector_seen_data[eg_hdr[4:0]].push_back(eg_data);
+    end
+
+  function automatic logic [255:0] vector_payload(logic [31:0] seed);
+    logic [255:0] payload;
+    for (int word = 0; word < 8; word++) payload[word*32 +: 32] = seed ^ (32'(word) * 32'h9e37_79b9);
+    return payload;
+  endfunction
+
+  task automatic vector_case(input string name);
+    logic [31:0] cells[VECTOR_WORDS];
+    logic [31:0] expect_words[VECTOR_WORDS];
+    logic [31:0] value;
+    int next_cycle = 0;
+    int cell_count = 0;
+    int egress_total;
+    int position;
+    int offered_cells;
+    logic [31:0] expect_header[SOURCES][$];
+    logic [31:0] expect_seed[SOURCES][$];
+    string counter_name[6] = '{"ACCEPT_COUNT", "WINDOW_DROP_COUNT", "DUPLICATE_DROP_COUNT", "LATE_COUNT",
+                               "SKIP_COUNT", "EGRESS_COUNT"};
+
+    // Words past the end of a file keep their fill, so an offset of all ones ends the cells
+    foreach (cells[index]) cells[index] = '1;
+    foreach (expect_words[index]) expect_words[index] = '1;
+    $readmemh({"tests/cases/vectors_", name, ".hex"}, cells);
+    $readmemh({"tests/cases/vectors_", name, ".expect.hex"}, expect_words);
+    egress_total = int'(expect_words[8]);
+    if (cells[0] === '1 || expect_words[0] === '1 || egress_total < 0 || 9 + 2 * egress_total > VECTOR_WORDS) begin
+      fail($sformatf("vectors %s: missing or unreadable vector files", name));
+      return;
+    end
+    position = 9;
+    for (int index = 0; index < egress_total; index++) begin
+      int source = int'(expect_words[position][4:0]);
+      expect_header[source].push_back(expect_words[position]);
+      expect_seed[source].push_back(expect_words[position + 1]);
+      position += 2;
+    end
+
+    // Core reset, then the settings the vectors assume
+    wait_offered();
+    pulse_core_reset(CORE_RESET_MIN);
+    while (in_core_reset || !core_rst_n) @(negedge core_clk);
+    core_cycles(4);
+    reg_write(ADDR_SETTLE_TIME, expect_words[0]);
+    reg_write(ADDR_HEAD_TIMEOUT, expect_words[1]);
+    for (int source = 0; source < SOURCES; source++) begin
+      vector_seen_header[source].delete();
+      vector_seen_data[source].delete();
+    end
+    vector_watch = 1;
+
+    // Cells at their offsets, idle cycles between them
+    @(negedge core_clk);
+    for (int index = 0; index + 2 < VECTOR_WORDS && cells[index] !== '1; index += 3) begin
+      int offset = int'(cells[index]);
+      if (offset < next_cycle) begin
+        fail($sformatf("vectors %s: cell %0d at offset %0d is not after offset %0d", name, cell_count, offset, next_cycle - 1));
+        break;
+      end
+      offer_gap(offset - next_cycle);
+      ingress_queue.push_back({1'b1, cells[index + 1], vector_payload(cells[index + 2])});
+      next_cycle = offset + 1;
+      cell_count++;
+    end
+    wait_drained(4000, {"vectors ", name});
+    vector_watch = 0;
+
+    // Counters, then the release order of every source
+    for (int index = 0; index < 6; index++) begin
+      reg_read(ADDR_ACCEPT_COUNT + 12'(index), value);
+      if (value !== expect_words[2 + index])
+        fail($sformatf("vectors %s: %s is %0d, the model expects %0d", name, counter_name[index], value, expect_words[2 + index]));
+    end
+    for (int source = 0; source < SOURCES; source++) begin
+      if (vector_seen_header[source].size() != expect_header[source].size())
+        fail($sformatf("vectors %s: source %0d released %0d cells, the model expects %0d", name, source,
+                       vector_seen_header[source].size(), expect_header[source].size()));
+      for (int index = 0; index < vector_seen_header[source].size() && index < expect_header[source].size(); index++) begin
+        if (vector_seen_header[source][index] !== expect_header[source][index]) begin
+          fail($sformatf("vectors %s: source %0d cell %0d out is sequence %0d (header %08h), the model expects sequence %0d (header %08h)",
+                         name, source, index, vector_seen_header[source][index][16:5], vector_seen_header[source][index],
+                         expect_header[source][index][16:5], expect_header[source][index]));
+          break;
+        end
+        if (vector_seen_data[source][index] !== vector_payload(expect_seed[source][index])) begin
+          fail($sformatf("vectors %s: source %0d sequence %0d left with a wrong payload", name, source,
+                         expect_header[source][index][16:5]));
+          break;
+        end
+      end
+    end
+    check_counters({"vectors ", name});
+    $display("vectors %s: %0d cells offered, %0d released", name, cell_count, egress_total);
   endtask
 
   // Priority, then least recently granted
