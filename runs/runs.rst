@@ -69,3 +69,33 @@ without macros, and DRC is the router's count after detailed routing.
      - 0
      - 7,815
      - r07
+   * - settling RTL, first tree
+     - 88af2c6
+     - route (partial sign-off)
+     - sign-off slack passed
+     - 0
+     - sign-off hold passed
+     - n/a
+     - 0
+     - n/a
+     - r08
+   * - tree rebalanced
+     - 014faa0
+     - SIGNOFF PASS
+     - +19.5 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - n/a
+     - 0
+     - 8,338
+     - r08, r09
+   * - WQ_DEPTH 2 trial (work tree)
+     - 7e8c3fd + depth 2
+     - sign-off, mutants fail
+     - +28.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - n/a
+     - 0
+     - 7,446
+     - r09
