@@ -137,24 +137,32 @@ mean clock arrival at the registers.
 Size and outline
 ----------------
 
-The first synthesis at ``WQ_DEPTH`` = 3 gave 45,289 cells and 9,452 flops,
-with 6,376 um2 of cells and 12,577 um2 of macros. The plan's first estimate
-(31,000 cells, 10,650 flops) was short in logic, and is replaced by these
-figures. Taps, the scan-enable tree and repair bring the placed count to
-about 50,000 before the clock tree, so ``WQ_DEPTH`` stays at 3.
+The first synthesis at ``WQ_DEPTH`` = 3 gave 45,289 cells and 9,452 flops.
+The plan's first estimate (31,000 cells, 10,650 flops) was short in logic,
+and is replaced by the synthesized figures. Taps, the scan-enable tree and
+repair brought the placed count to about 50,000 before the clock tree, so
+``WQ_DEPTH`` stayed at 3. The settling and resynchronization logic then
+added 622 flops, and synthesis now gives 50,032 cells and 10,074 flops, which
+place as 59,036 cells. Depth 2 would come nearer the planned 50,000 (52,480
+placed cells, 983 egress cells per 1000 cycles, 9 cycles of cut-through),
+but its sign-off still misses the control-mutant bar, so the depth stays at
+3 for now (run r09).
 
 The outline follows from the synthesized area at 52% starting utilization,
-with a core 1.4 times as wide as tall:
+with a core about 1.4 times as wide as tall. The cells take 6,830 um2 and the
+macros 12,577 um2:
 
 .. code-block:: text
 
-   core area  = (6,376 + 12,577) / 0.52  = 36,448 um2
-   height     = sqrt(36,448 / 1.4)       = 161.4 um  ->  162.0 um (rows)
-   width      = 1.4 x height             = 225.9 um  ->  225.1 um (sites)
+   core area  = (6,830 + 12,577) / 0.52  = 37,321 um2
+   height     = sqrt(37,321 / 1.4)       = 163.3 um  ->  164.2 um (rows)
+   width      = 37,321 / 164.2           = 227.3 um  ->  227.7 um (sites)
 
-The die adds a margin of 2.16 um on every side, for 229.4 by 166.3 um. The
-macro row takes 84 um of the 162 um height, which leaves a logic band of
-78 um. Each bank takes 33.25 um of payload macro, a channel of about 10 um
+The height is rounded up to the row grid and the width then follows from
+the area, which gives an aspect of 1.39 and a starting utilization of 51.9%.
+The die adds a margin of 2.16 um on every side, for 232.0 by 168.5 um. The
+macro row takes 84 um of the core height, which leaves a logic band of about
+80 um. Each bank takes 33.25 um of payload macro, a channel of about 10 um
 and 8.36 um of header macro, so the four banks fill the width with the
 remaining space shared out between the banks.
 
