@@ -61,6 +61,13 @@ mutants caught, all / control           27 of 30 / 17 of 20
 egress permille / cut-through cycles    998 / 11
 ======================================  ==========================================
 
+The worst core_clk paths at SS run from the ingress capture register
+through the window lookup to the occupancy counters in the state unit
+(``u_ingress.capture_header[6]`` to ``u_state.occupancy[107]``, +19.5 ps),
+which is the window cone of design review R6. No arbitration path (R5) is
+among the worst paths that the report lists, so the registered precedence
+matrix and one-hot grant keep more slack than the window cone.
+
 Paths into and out of the SRAM macros rest on their typical-only timing
 view with a 10% derate, so those slacks are estimates. The macros have no
 layout in the kit, so DRC and LVS treat them as black boxes at their LEF

@@ -4,7 +4,8 @@ Layout runs
 Each row is one run of the flow. Setup and hold are the worst slack at the
 slow corner in the functional mode, from the flow's own timing unless the
 row says sign-off. Overflow is in global-route tracks, area is the cell area
-without macros, and DRC is the router's count after detailed routing.
+without macros, placed cells count every placed instance but fill and taps,
+and DRC is the router's count after detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +19,7 @@ without macros, and DRC is the router's count after detailed routing.
      - Overflow
      - DRC
      - Cell area (um2)
+     - Placed cells
      - Record
    * - first placement
      - b6b38bf
@@ -28,6 +30,7 @@ without macros, and DRC is the router's count after detailed routing.
      - 103
      -
      - 6,376 (synthesis)
+     - 48,580
      - r02
    * - scan and Vt fixes
      - f57b077
@@ -38,6 +41,7 @@ without macros, and DRC is the router's count after detailed routing.
      - 74
      -
      -
+     - 50,650
      - r03
    * - first routed
      - ab10e48 + d753ea6
@@ -48,6 +52,7 @@ without macros, and DRC is the router's count after detailed routing.
      - 74
      - 0
      - 7,921
+     - 55,351
      - r04
    * - port buffers, macro leaves
      - 34c8fac
@@ -58,6 +63,7 @@ without macros, and DRC is the router's count after detailed routing.
      - 109
      - 0
      - 7,815
+     - 54,684
      - r06
    * - first sign-off pass
      - 34c8fac
@@ -68,6 +74,7 @@ without macros, and DRC is the router's count after detailed routing.
      - 109
      - 0
      - 7,815
+     - 54,684
      - r07
    * - settling RTL, first tree
      - 88af2c6
@@ -77,6 +84,7 @@ without macros, and DRC is the router's count after detailed routing.
      - sign-off hold passed
      - n/a
      - 0
+     - n/a
      - n/a
      - r08
    * - tree rebalanced
@@ -88,6 +96,7 @@ without macros, and DRC is the router's count after detailed routing.
      - n/a
      - 0
      - 8,338
+     - 59,036
      - r08, r09
    * - WQ_DEPTH 2 trial (work tree)
      - 7e8c3fd + depth 2
@@ -98,4 +107,5 @@ without macros, and DRC is the router's count after detailed routing.
      - n/a
      - 0
      - 7,446
+     - 52,480
      - r09
