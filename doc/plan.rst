@@ -5,7 +5,7 @@ Aquila-RAB restores the order of cells of 32 sources and interleaves them onto
 one egress stream. The chip carries four, one per 200G egress port. It is
 built in ASAP7 at 1.0625 GHz (941 ps) as one flat block named ``rab``, with
 eight SRAM macros. What the block does at its ports and registers is in the
-interface specification (``doc/interface.rst``). This plan adds the units,
+Aquila-RAB interface specification. This plan adds the units,
 the pipeline, the clocks, the floorplan and the budgets that the layout
 follows.
 
