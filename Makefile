@@ -17,7 +17,7 @@ log = > $(B)/logs/$(1).log 2>&1 || { tail -40 $(B)/logs/$(1).log; exit 1; }
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route eco finish views images signoff checks gate-report scan-shift xcheck \
+.PHONY: all synth floorplan place cts route eco finish views images signoff checks gate-report scan-shift xcheck depths \
         ci ci-flow early equiv model bench clean FORCE
 
 all: finish
@@ -118,6 +118,10 @@ gate-report: $(B)/final.gds
 include model/model.mk
 
 model: model-check model-faults
+
+# Spray workload and cut-through at every legal write-queue depth, with the queue assertion on
+depths:
+	python3 scripts/depth_study.py --threads $(THREADS)
 
 # The bench runs in the simulator and in Verilator, which sign-off uses.
 bench:
