@@ -206,7 +206,7 @@ A cell that arrives in sequence at a settled source with no other cell
 held, with credit available and no other ready source, is at the egress pins 8 cycles
 after it was at the ingress pins. When its memory bank is busy with queued
 writes, it waits in the bank's write queue and leaves at most 8 + ``WQ_DEPTH``
-cycles after it was at the pins. ``WQ_DEPTH`` is 3, so the bound is 11, within
+cycles after it was at the pins. ``WQ_DEPTH`` is 2, so the bound is 10, within
 the limit of 12 cycles.
 
 The bound assumes that the writes ahead of the cell are the last ones to its

@@ -1,6 +1,6 @@
 // Aquila-RAB egress cell reassembly buffer
 module rab #(
-  parameter int WQ_DEPTH = 3
+  parameter int WQ_DEPTH = 2
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,

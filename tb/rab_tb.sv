@@ -95,8 +95,8 @@ module rab_tb;
   int trace_source = -1;
 
   // The write-queue depth is not visible at the ports, so a bench of a different depth is told it
-  int wq_depth = 3;
-  int latency_busy = LATENCY_IDLE + 3;
+  int wq_depth = 2;
+  int latency_busy = LATENCY_IDLE + 2;
 
   // Error report and verdict
   function automatic void fail(string message);
@@ -690,7 +690,7 @@ module rab_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace=%d", trace_source)) trace_source = -1;
-    if (!$value$plusargs("wq_depth=%d", wq_depth)) wq_depth = 3;
+    if (!$value$plusargs("wq_depth=%d", wq_depth)) wq_depth = 2;
     latency_busy = LATENCY_IDLE + wq_depth;
     void'($urandom(seed));
     for (int depth = 0; depth < 8; depth++) begin

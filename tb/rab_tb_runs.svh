@@ -767,12 +767,15 @@
     check_counters("priority");
   endtask
 
-  // Cells of one source held in the write queue of a bank that is read in every cycle. Modes 0 to 2 queue
-  // the head with two later cells, and because mode 1 pushes a fourth cell the head takes each entry in
-  // turn. Mode 3 queues later cells only, so that the missing head must be skipped on time.
+  // Cells of one source held in the write queue of a bank that is read in every cycle. Modes 0 to 2 fill
+  // the queue with the head and later cells of the bank, at position 0 in mode 0 and at position 1 in
+  // modes 1 and 2. Mode 1 then drains the oldest entry and pushes one more cell, so that over the rounds
+  // the head takes each entry in turn. Mode 3 queues later cells only, so that the missing head must be
+  // skipped on time.
   task automatic queue_round(input int target, input int bank, input int mode, output logic [11:0] head);
     int queued[$];
     int others[$];
+    int top;
     int fill_count = 0;
     int pause_step = -1;
     logic [288:0] schedule[int];
@@ -804,28 +807,31 @@
     wait_offered();
     core_cycles(4);
 
-    // Cells of the target, as offsets from its head
-    case (mode)
-      0: queued = '{0, 4, 8};
-      1, 2: queued = '{4, 0, 8};
-      default: queued = '{4, 8, 12};
-    endcase
-    if (mode == 3) others = '{1, 2, 3, 5, 6, 7, 9, 10, 11};
-    else if (mode == 1) others = '{2, 3, 5, 6, 7, 9, 10, 11};
-    else others = '{2, 3, 5, 6, 7};
+    // Cells of the target, as offsets from its head. Exactly wq_depth cells go to the bank, because one
+    // more write there while the queue is full would stop its reads and let the head out early.
+    for (int position = 0; position < wq_depth; position++) begin
+      case (mode)
+        0: queued.push_back(4 * position);
+        1, 2: queued.push_back(position == 0 ? 4 : position == 1 ? 0 : 4 * position);
+        default: queued.push_back(4 * (position + 1));
+      endcase
+    end
+    top = mode == 0 || mode == 2 ? 4 * (wq_depth - 1) : 4 * wq_depth;
+    for (int offset = mode == 3 ? 1 : 2; offset < top; offset++)
+      if (offset % 4 != 0) others.push_back(offset);
 
     // Steps count from the first egress cell, which shows that the reads of the bank are under way
     foreach (queued[index]) schedule[index] = {1'b1, make_header(target, 12'(head + 12'(queued[index]))), random_payload()};
-    foreach (others[index]) schedule[3 + index] = {1'b1, make_header(target, 12'(head + 12'(others[index]))), random_payload()};
+    foreach (others[index]) schedule[wq_depth + index] = {1'b1, make_header(target, 12'(head + 12'(others[index]))), random_payload()};
 
-    // In mode 1 one missing credit lets the oldest entry drain. Duplicates of all three follow two cycles
-    // apart, because a cell in the ingress stages counts against the queue room and two would stop the
-    // reads. A fourth cell then takes the free entry.
+    // In mode 1 one missing credit lets the oldest entry drain. Duplicates of every queued cell follow two
+    // cycles apart, because a cell in the ingress stages counts against the queue room and two would stop
+    // the reads. One more cell of the bank then takes the free entry.
     if (mode == 1) begin
       pause_step = 12;
       foreach (queued[index])
         schedule[pause_step + 3 + 2 * index] = {1'b1, make_header(target, 12'(head + 12'(queued[index]))), random_payload()};
-      schedule[pause_step + 9] = {1'b1, make_header(target, 12'(head + 12'd12)), random_payload()};
+      schedule[pause_step + 3 + 2 * wq_depth] = {1'b1, make_header(target, 12'(head + 12'(4 * wq_depth))), random_payload()};
     end
 
     probe_source = target;
