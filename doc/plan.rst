@@ -79,7 +79,7 @@ absorb the writes that arrive before the granted read is done, and an
 assertion in the bank shows that no queue overflows. A cell becomes visible
 to the arbiter only after its macro write, so a read never finds its cell
 still queued. Cut-through latency is 8 cycles with an empty queue and
-8 + ``WQ_DEPTH`` behind a full one, 11 at the planned depth of 3.
+8 + ``WQ_DEPTH`` behind a full one, 10 at the chosen depth of 2.
 
 Clocks
 ------
@@ -141,28 +141,28 @@ The first synthesis at ``WQ_DEPTH`` = 3 gave 45,289 cells and 9,452 flops.
 The plan's first estimate (31,000 cells, 10,650 flops) was short in logic,
 and is replaced by the synthesized figures. Taps, the scan-enable tree and
 repair brought the placed count to about 50,000 before the clock tree, so
-``WQ_DEPTH`` stayed at 3. The settling and resynchronization logic then
-added 622 flops, and synthesis now gives 50,032 cells and 10,074 flops, which
-place as 59,036 cells. Depth 2 would come nearer the planned 50,000 (52,480
-placed cells, 983 egress cells per 1000 cycles, 9 cycles of cut-through),
-but its sign-off still misses the control-mutant bar, so the depth stays at
-3 for now (run r09).
+``WQ_DEPTH`` first stayed at 3. The settling and resynchronization logic then
+added 622 flops, and depth 3 placed 59,036 cells. Depth 2 comes nearer the
+planned 50,000 with 52,480 placed cells, sustains 983 egress cells per 1000
+cycles and meets a cut-through bound of 10 cycles with 9 measured (runs r05,
+r09 and r10), so ``WQ_DEPTH`` is 2. At that depth synthesis gives 43,712
+cells and 8,846 flops.
 
 The outline follows from the synthesized area at 52% starting utilization,
-with a core about 1.4 times as wide as tall. The cells take 6,830 um2 and the
-macros 12,577 um2:
+with a core about 1.4 times as wide as tall. At depth 2 the cells take
+6,037 um2 and the macros 12,577 um2:
 
 .. code-block:: text
 
-   core area  = (6,830 + 12,577) / 0.52  = 37,321 um2
-   height     = sqrt(37,321 / 1.4)       = 163.3 um  ->  164.2 um (rows)
-   width      = 37,321 / 164.2           = 227.3 um  ->  227.7 um (sites)
+   core area  = (6,037 + 12,577) / 0.52  = 35,796 um2
+   height     = sqrt(35,796 / 1.4)       = 159.9 um  ->  162.0 um (rows)
+   width      = 35,796 / 162.0           = 221.0 um  ->  221.2 um (sites)
 
 The height is rounded up to the row grid and the width then follows from
-the area, which gives an aspect of 1.39 and a starting utilization of 51.9%.
-The die adds a margin of 2.16 um on every side, for 232.0 by 168.5 um. The
-macro row takes 84 um of the core height, which leaves a logic band of about
-80 um. Each bank takes 33.25 um of payload macro, a channel of about 10 um
+the area, which gives an aspect of 1.37 and a starting utilization of 51.9%.
+The die adds a margin of 2.16 um on every side, for 225.5 by 166.3 um. The
+macro row takes 84 um of the 162 um height, which leaves a logic band of
+78 um. Each bank takes 33.25 um of payload macro, a channel of about 10 um
 and 8.36 um of header macro, so the four banks fill the width with the
 remaining space shared out between the banks.
 

@@ -15,7 +15,9 @@ Depth     Egress permille  Cut-through cycles  Bound 8 + depth   Run of writes t
 ========  ===============  ==================  ================  ============================
 
 Every depth sustains more than 920 cells per 1000 cycles and meets the
-latency bound of 12 cycles. Depth 3 was kept. Depth 2 loses 0.6% of
+latency bound of 12 cycles. Depth 3 was kept at this point. The settling
+logic later raised the placed count, and the block moved to depth 2 (run
+r10). Depth 2 loses 0.6% of
 throughput and saves about 2,400 cells, but the placed count at depth 3 is
 already close to the planned 50,000 (run r04: 45,054 cells in the final
 netlist), and depth 4 adds cells without a gain in throughput. The last

@@ -109,3 +109,14 @@ and DRC is the router's count after detailed routing.
      - 7,446
      - 52,480
      - r09
+   * - WQ_DEPTH 2
+     - 5e5f955
+     - SIGNOFF PASS
+     - +28.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - n/a
+     - 0
+     - 7,446
+     - 52,480
+     - r10
