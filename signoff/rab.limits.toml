@@ -66,3 +66,11 @@ min = 920
 [[goal]]
 figure = "bench_cut_through_cycles"
 max = 12
+
+# Outline at RTL freeze: the synthesized cells and macros (6,037 and 12,577 um2)
+# at 52% starting utilization give a core of 221.2 by 162.0 um, aspect 1.37, and
+# with a 2.16 um margin a die of 225.5 by 166.3 um (37,506 um2).
+[[goal]]
+figure = "die_area_um2"
+min = 36750
+max = 37700
