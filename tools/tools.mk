@@ -1,5 +1,7 @@
 # Tool commands for the Makefile
 
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr --version 2>/dev/null; \
                    poppy --version 2>/dev/null; eqcheck --version 2>/dev/null)
 
