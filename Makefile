@@ -18,7 +18,7 @@ log = > $(B)/logs/$(1).log 2>&1 || { tail -40 $(B)/logs/$(1).log; exit 1; }
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place cts route eco finish views images signoff checks gate-report scan-shift xcheck depths \
-        ci ci-flow early equiv model bench clean FORCE
+        ci ci-flow early equiv model bench tools-present clean FORCE
 
 all: finish
 
@@ -69,6 +69,12 @@ $(B)/final_%.lib: $(B)/final.gds flow/7_views.tcl
 images: $(B)/final.gds
 	QT_QPA_PLATFORM=offscreen RAB_BUILD=$(B) RAB_STAGE=final openroad -exit -no_splash flow/images.tcl \
 	    $(call log,images)
+
+# Each tool that the flow calls must be installed
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed (see tools/README.rst)"; exit 1; }; \
+	done
 
 # CI flow
 # The placed design is checked in both modes for unconstrained endpoints and constraints that match nothing,
