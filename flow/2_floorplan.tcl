@@ -63,12 +63,9 @@ set header_height [microns [$header_master getHeight]]
 # The core height is a whole number of 2.16 um steps (8 rows, 45 tracks of M4) and the
 # width of 0.432 um steps (8 sites, 9 tracks of M5), so rows, tracks and macro pins
 # share one grid. The macro row sets the least width.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap [expr {sqrt($core_area / $core_aspect)}] 2.16 up]
-set core_width [snap [expr {$core_area / $core_height}] 0.432 up]
 set row_width [expr {4 * ($payload_width + $macro_channel + $header_width) + 6 * $macro_halo}]
 if {$core_width < $row_width} {
-  set core_width [snap $row_width 0.432 up]
+  error "core width $core_width um is below the macro row's $row_width um"
 }
 set core_lx $core_margin
 set core_ly $core_margin

@@ -1,8 +1,10 @@
 # Aquila-RAB layout settings by stage, in um unless named otherwise
 
 # Floorplan
-set core_utilization 0.52
-set core_aspect 1.4
+# The outline is frozen with the RTL. It was derived from the synthesized area at 52%
+# utilization and an aspect of 1.4, on a grid of 0.432 um across and 2.16 um upwards.
+set core_width 221.184
+set core_height 162.000
 set core_margin 2.16
 set macro_channel 10.0
 set macro_halo 2.0

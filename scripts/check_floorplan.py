@@ -191,10 +191,8 @@ def main():
                for component in components.values()
                if not masters[component["master"]]["class"].startswith(("CORE SPACER", "CORE ANTENNACELL")))
     utilization = used / (core_width * core_height)
-    start = float(settings["core_utilization"])
-    checker.check(start == 0.52 and utilization <= UTILIZATION_MAX, "utilization",
-                  "%.1f%% of the core (start %.0f%%, at most %.0f%%)" % (
-                      100 * utilization, 100 * start, 100 * UTILIZATION_MAX))
+    checker.check(utilization <= UTILIZATION_MAX, "utilization",
+                  "%.1f%% of the core (at most %.0f%%)" % (100 * utilization, 100 * UTILIZATION_MAX))
 
     # Macro row
     payloads = sorted((name for name, component in components.items() if component["master"] == PAYLOAD))
