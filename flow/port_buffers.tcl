@@ -7,7 +7,9 @@ proc is_buffer_cell {master} {
 
 # Signal ports whose net reaches anything but the one buffer between port and logic.
 # The ports of the functional clocks are left out, because their tree starts at the
-# port. scan_clk is held in functional mode and takes a buffer like a data input.
+# port. scan_clk is held in functional mode and takes a buffer like a data input,
+# which sign-off's electrical check requires. The buffer adds 18 ps at SS to the
+# shift insertion, although it stands beside the pin and the clock mux.
 proc unbuffered_ports {} {
   set clock_ports {}
   foreach clock [all_clocks] {
