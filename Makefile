@@ -17,8 +17,8 @@ log = > $(B)/logs/$(1).log 2>&1 || { tail -40 $(B)/logs/$(1).log; exit 1; }
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route eco finish views images signoff checks gate-report scan-shift xcheck depths \
-        ci ci-flow early equiv model bench tools-present clean FORCE
+.PHONY: all synth floorplan place cts route eco finish views images picture handoff handoff-update signoff checks gate-report \
+        floorplan-check handoff-check scan-shift xcheck depths ci ci-flow early equiv model bench tools-present clean FORCE
 
 all: finish
 
@@ -66,6 +66,47 @@ $(B)/final.gds: $(B)/.7_finish.inputs
 $(B)/final_%.lib: $(B)/final.gds flow/7_views.tcl
 	$(call layout,flow/7_views.tcl,RAB_VIEW_CORNER=$*) $(call log,7_views_$*)
 
+# Hand-off views
+# Every view that chip integration takes goes into one folder. The small text views are also committed in
+# handoff/, and sign-off proves them equal to the ones built here.
+HANDOFF := $(B)/handoff
+TEXT_VIEWS := rab.lef rab_ss.lib rab_tt.lib rab_ff.lib rab_func.sdc rab_shift.sdc rab_pin_order.txt
+
+handoff: $(TEXT_VIEWS:%=$(HANDOFF)/%) $(HANDOFF)/rab_gate_report.txt
+	cp $(B)/final.gds $(HANDOFF)/rab.gds
+	cp $(B)/final.odb $(HANDOFF)/rab.odb
+	cp $(B)/final.v $(HANDOFF)/rab.v
+	cp $(B)/final.spef $(HANDOFF)/rab.spef
+
+$(HANDOFF)/rab.lef: $(B)/final.gds scripts/handoff_view.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/handoff_view.py $(B)/final.lef $@
+
+$(HANDOFF)/rab_%.lib: $(B)/final_%.lib scripts/handoff_view.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/handoff_view.py $< $@
+
+$(HANDOFF)/rab_pin_order.txt: $(B)/final.gds scripts/handoff_view.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/handoff_view.py $(B)/pin_order.txt $@
+
+$(HANDOFF)/rab_%.sdc: $(B)/final.gds flow/handoff_sdc.tcl $(SDC)
+	@mkdir -p $(HANDOFF)
+	$(call layout,flow/handoff_sdc.tcl,RAB_MODE=$*) $(call log,handoff_sdc_$*)
+
+$(HANDOFF)/rab_gate_report.txt: $(B)/reports/gate_report.txt
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+handoff-update: $(TEXT_VIEWS:%=$(HANDOFF)/%)
+	cp $^ handoff/
+
+# README picture: macro row, placement by unit, clock trunk and regional gates, pins
+picture: $(B)/final.gds scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(B)/final.def --out runs/layout.png \
+	    --lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	          $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
 images: $(B)/final.gds
 	QT_QPA_PLATFORM=offscreen RAB_BUILD=$(B) RAB_STAGE=final openroad -exit -no_splash flow/images.tcl \
 	    $(call log,images)
@@ -101,11 +142,20 @@ ci: ci-flow early
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench
 
 # Sign-off
-signoff: finish
-	signoff run $(CONFIG) -j $(THREADS)
+# SIGNOFF_FLAGS takes --record for the run of record and --release for a release.
+signoff: finish handoff
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
-checks: scan-shift gate-report xcheck
+checks: floorplan-check scan-shift gate-report xcheck handoff-check
+
+# Hand-off constraints timed against the source constraints, each mode and corner in a session of its own
+handoff-check: $(HANDOFF)/rab_func.sdc $(HANDOFF)/rab_shift.sdc flow/handoff_sdc_check.tcl
+	$(call layout,flow/handoff_sdc_check.tcl) $(call log,handoff_check)
+	grep -E "^(func|shift) " $(B)/logs/handoff_check.log
+
+floorplan-check: $(B)/final.gds
+	python3 scripts/check_floorplan.py --def $(B)/final.def --chains $(B)/scan_chains.txt
 
 # Four-state run: no control output unknown after reset
 xcheck:
@@ -114,11 +164,16 @@ xcheck:
 scan-shift: $(B)/final.gds
 	$(call scan_shift,$(B)/scan_shift,$(B)/final.v,$(B)/scan_chains.txt)
 
-gate-report: $(B)/final.gds
+gate-report: $(B)/reports/gate_report.txt
+
+$(B)/reports/gate_report.txt: $(B)/final.gds flow/gate_report.tcl scripts/gate_report.py scripts/check_clock_targets.py
 	$(call layout,flow/gate_report.tcl,RAB_MODE=func RAB_DB=$(B)/final.odb) $(call log,gate_report_func)
 	$(call layout,flow/gate_report.tcl,RAB_MODE=shift RAB_DB=$(B)/final.odb) $(call log,gate_report_shift)
-	python3 scripts/gate_report.py --reports $(B)/reports
-	python3 scripts/check_clock_targets.py --reports $(B)/reports
+	echo "# Regional gates of the routed block at SS in func, and the clock targets in func and shift" > $@.part
+	python3 scripts/gate_report.py --reports $(B)/reports >> $@.part || { cat $@.part; exit 1; }
+	python3 scripts/check_clock_targets.py --reports $(B)/reports >> $@.part || { cat $@.part; exit 1; }
+	cat $@.part
+	mv $@.part $@
 
 # Models and testbench
 include model/model.mk

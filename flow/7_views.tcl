@@ -20,8 +20,10 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 
+# The parasitics go in ahead of the constraints, whose port budgets count from the
+# clock arrivals measured while they are read.
+read_spef $build/final.spef
 set ::clock_tree_built 1
 read_sdc $build/reports/views_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
 write_timing_model -corner $corner -library_name rab_$corner $build/final_$corner.lib
