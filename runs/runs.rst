@@ -3,9 +3,18 @@ Layout runs
 
 Each row is one run of the flow. Setup and hold are the worst slack at the
 slow corner in the functional mode, from the flow's own timing unless the
-row says sign-off. Overflow is in global-route tracks, area is the cell area
-without macros, placed cells count every placed instance but fill and taps,
-and DRC is the router's count after detailed routing.
+row says sign-off. Overflow is the global route's overflow in tracks after
+placement, area is the cell area without macros, placed cells count every
+placed instance but fill and taps, and DRC is the router's count after
+detailed routing.
+
+The logs of the runs at commits 88af2c6 and 014faa0 were not kept. Their
+overflow, and the area and cell count of 88af2c6, come from rebuilding each
+commit from a clean checkout with eight threads. The rebuild of 014faa0 gave
+the recorded 59,036 placed cells and 8,338 um2, so it repeated that run. The
+depth-2 trial and the run at 5e5f955 share one layout, whose DEF a clean
+checkout of commit cb33ab8 rebuilt byte for byte, and their overflow comes
+from that run's log.
 
 .. list-table::
    :header-rows: 1
@@ -82,10 +91,10 @@ and DRC is the router's count after detailed routing.
      - sign-off slack passed
      - 0
      - sign-off hold passed
-     - n/a
+     - 196 (rebuilt)
      - 0
-     - n/a
-     - n/a
+     - 8,342 (rebuilt)
+     - 59,141 (rebuilt)
      - r08
    * - tree rebalanced
      - 014faa0
@@ -93,7 +102,7 @@ and DRC is the router's count after detailed routing.
      - +19.5 (sign-off)
      - 0
      - +8.1 (sign-off, FF)
-     - n/a
+     - 196 (rebuilt)
      - 0
      - 8,338
      - 59,036
@@ -104,7 +113,7 @@ and DRC is the router's count after detailed routing.
      - +28.7 (sign-off)
      - 0
      - +9.9 (sign-off)
-     - n/a
+     - 60
      - 0
      - 7,446
      - 52,480
@@ -115,7 +124,7 @@ and DRC is the router's count after detailed routing.
      - +28.7 (sign-off)
      - 0
      - +9.9 (sign-off)
-     - n/a
+     - 60
      - 0
      - 7,446
      - 52,480
