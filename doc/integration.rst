@@ -2,34 +2,155 @@ Aquila-RAB integration notes
 ============================
 
 The chip instantiates four copies of ``rab``, one per 200G egress port. Each
-is a hard block with its own clock trunk and power grid. This note lists
-what chip integration receives and what it must provide. The behaviour at
-the ports is in the interface specification.
+is a hard block of 225.504 by 166.320 um with its own clock trunk and power
+grid. This note lists what chip integration receives and what it must
+provide. The behaviour at the ports is in the interface specification.
+
+Figures in this note come from the release run, the sign-off run of record
+named in the README, unless a line names another source.
 
 Hand-off views
 --------------
 
-``make finish`` writes every view into ``build/rab``:
+``make handoff`` builds every view from a clean checkout into
+``build/rab/handoff``. The text views are also committed in ``handoff/``, and
+every sign-off run proves the committed copies equal to the ones just built.
 
-=======================  ==========================================================
-File                     Content
-=======================  ==========================================================
-``final.gds``            layout, with the macros as abstracts of the kit's SRAMs
-``final.def``            routed design
-``final.odb``            routed database
-``final.v``              routed netlist, scan chains stitched
-``final.spef``           parasitics from the kit's single set of extraction rules
-``final.lef``            abstract for placement at the chip level
-``final_ss.lib`` etc.    timing views at SS, TT and FF, one corner per session
-``final.sdc``            constraints as written by the flow
-``pin_order.txt``        pin order along each edge, written by the flow
-``scan_chains.txt``      scan chains, in shift order, with their ports
-=======================  ==========================================================
+========================  =========  ==================================================================
+File                      Corner     How it is made
+========================  =========  ==================================================================
+``rab.gds``               none       the routed layout streamed with the kit's cell layouts; the SRAM
+                                     macros are the kit's abstracts, without their inner layout
+``rab.odb``               none       the routed database after the ECO, fill and taps
+``rab.v``                 none       the routed netlist with scan chains stitched, fill and taps left out
+``rab.spef``              all        parasitics from the kit's single set of extraction rules, which
+                                     serve every corner
+``rab.lef``               none       abstract of the block for placement at chip level (committed)
+``rab_ss.lib``            SS         timing model from the routed block with its SPEF, written in a
+``rab_tt.lib``            TT         session with only that corner loaded, from the functional SDC
+``rab_ff.lib``            FF         without port driving cells (committed)
+``rab_func.sdc``          SS TT FF   functional constraints with the port budgets resolved (committed)
+``rab_shift.sdc``         SS TT FF   scan shift constraints with the port budgets resolved (committed)
+``rab_pin_order.txt``     none       every pin with its edge, layer and position (committed)
+``rab_gate_report.txt``   SS         each regional gate's clock arrival, enable slack and leaf skew,
+                                     and the insertion, skew and gating targets in both modes
+========================  =========  ==================================================================
 
-The constraints for each mode are ``constraints/rab_func.sdc`` and
-``constraints/rab_shift.sdc``. They count port delays from the mean clock
-arrival at the block's registers, so the chip's budgets must be given at
-the block's clock pins in the same way.
+The timing views are written one corner a session, because with several
+corners loaded the fast view took the slow clock-to-output and would hide
+hold misses at chip level. The SRAM macros have only a typical timing view.
+Paths through them are timed with a 10% derate at every corner, twice the
+5% of the cells, and are estimates.
+
+Constraints
+-----------
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The hand-off SDCs resolve this into a reference pin, the
+register clock pin nearest the mean arrival at each corner, and the reader
+chooses the corner before reading the file:
+
+.. code-block:: tcl
+
+   set rab_corner ss
+   read_sdc rab_func.sdc
+
+One pin cannot serve every corner, because the clock path that a launching
+register shares with the reference pin counts as common path, so output
+slacks follow the pin's branch of the tree. ``make checks`` times the routed
+block with the source constraints and with the hand-off SDCs in both modes
+at SS, TT and FF, and fails unless worst setup, worst hold and every port's
+slack agree within 1 ps. In the release run they agree exactly.
+
+==================================  ======  ==========  ==========  ===============
+Ports                               Mode    Clock       Max (ps)    Min (ps)
+==================================  ======  ==========  ==========  ===============
+``ig_valid``, ``ig_hdr``,           func    core_clk    380 in      0
+``ig_data``
+``ig_xoff``                         func    core_clk    470 out     0
+``eg_valid``, ``eg_hdr``,           func    core_clk    425 out     0
+``eg_data``
+``eg_credit``                       func    core_clk    470 in      0
+``reg_req``, ``reg_we``,            func    cfg_clk     2,500 in    0
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``          func    cfg_clk     2,500 out   0
+``test_so[0]`` to ``test_so[14]``   func    core_clk    425 out     0
+``test_so[15]``                     func    cfg_clk     2,500 out   0
+every other port                    shift   scan_clk    3,000       0
+==================================  ======  ==========  ==========  ===============
+
+An input budget is the time that the chip's logic may take from the clock
+at the reference pin; an output budget is the time that the chip's logic
+after the pin needs before the next edge. The mean clock arrival at SS is
+256.0 ps on ``core_clk`` and 248.4 ps on ``cfg_clk`` (the hand-off SDCs
+give TT and FF). The inputs are taken as driven by a BUFx4 (RVT) and the
+clock pins by a BUFx8 (LVT), and every output drives 4 fF.
+
+Clocks
+------
+
+``core_clk`` must reach the block at 1.0625 GHz (941 ps) with the chip's
+uncertainty within 28 ps for setup and 8 ps for hold. ``cfg_clk`` runs at
+200 MHz and is asynchronous to ``core_clk``. In scan shift ``scan_clk``
+(100 MHz) clocks every register through the block's own clock muxes,
+selected by ``test_mode``. The chip tree balances to the block's clock pins,
+and the block's tree adds the following, over every sink with the macro
+clock pins included (SS, from the routed gate report):
+
+===========  ===========  ===============  ==========  ===========================
+Clock pin    Mode         Insertion (ps)   Skew (ps)   Mean register arrival (ps)
+===========  ===========  ===============  ==========  ===========================
+core_clk     func         316.2            61.7        258.8
+scan_clk     shift        332.6            61.7        274.1
+cfg_clk      func         266.6 at most    36.6        250.8
+===========  ===========  ===============  ==========  ===========================
+
+The mean arrivals are sign-off's, from its own extraction; the ``cfg_clk``
+insertion and skew are from ``report_clock_latency`` on the routed block
+with its SPEF. At FF the mean ``core_clk`` arrival is 158.1 ps. The shift
+insertion is 16 ps above the functional one because ``scan_clk`` passes a
+port buffer ahead of the clock mux, which sign-off requires at that port.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
+through two-stage synchronizers of their own clock. ``core_rst_n`` must stay
+low for at least 32 ``core_clk`` cycles and ``cfg_rst_n`` for at least 8
+``cfg_clk`` cycles, with both clocks running while either is released.
+Either reset can be applied alone or both together, and the interface
+specification gives the block's behaviour in each case. The traffic manager must clear this port's cells and credits with the
+block's core reset. In shift both resets must be held high, because an
+asserted reset clears the chains.
+
+Scan
+----
+
+The block has 16 scan chains, each between ``test_si[i]`` and ``test_so[i]``
+on the south edge, under ``test_se`` and ``test_mode`` and clocked by
+``scan_clk``. Chains 0 to 14 hold the ``core_clk`` registers, each within one
+clock region, numbered from west to east. Chain 15 holds the ``cfg_clk``
+registers, and its ``test_so[15]`` is timed on ``cfg_clk`` in the functional
+mode. The scan flops have only an inverting output, so every stage inverts
+the shifted bit and a chain of odd length gives the complement. The reset
+synchronizers are not on any chain.
+
+=======  ======  ==========  =======  ======  ==========
+Chain    Flops   Output      Chain    Flops   Output
+=======  ======  ==========  =======  ======  ==========
+0        654     as sent     8        822     as sent
+1        464     as sent     9        463     inverted
+2        463     inverted    10       822     as sent
+3        822     as sent     11       463     inverted
+4        464     as sent     12       463     inverted
+5        464     as sent     13       818     as sent
+6        464     as sent     14       289     inverted
+7        822     as sent     15       85      inverted
+=======  ======  ==========  =======  ======  ==========
+
+The lengths are from ``make checks``, which shifts a random pattern through
+every chain of the routed netlist. The longest chain takes 822 ``scan_clk``
+cycles to load.
 
 Pins
 ----
@@ -37,39 +158,33 @@ Pins
 Ingress pins (``ig_valid``, ``ig_hdr``, ``ig_data``) are on the west edge in
 the cell synchronizer's order, rising from south to north, with ``ig_xoff``
 below them. Egress pins are on the east edge in the same order, so that the
-egress bus of one copy can run straight to the traffic manager. The register
-port, clocks, resets and scan pins are on the south edge, with ``core_clk``
-in the middle. Each ``test_si[i]`` and ``test_so[i]`` pin sits under the end
-of its own chain. Signals use M1 to M7. The supply pins are the M7 straps.
-
-Clocks and resets
------------------
-
-``core_clk`` must reach the block at 1.0625 GHz with the chip's uncertainty
-within 28 ps for setup and 8 ps for hold. The block's own insertion delay is
-at most 350 ps and its skew at most 80 ps, macro clock pins included, so
-the chip tree balances to the block's clock pin. ``cfg_clk`` is asynchronous
-to ``core_clk``. In scan shift ``scan_clk`` clocks every register through
-the block's own muxes, selected by ``test_mode``.
-
-``core_rst_n`` and ``cfg_rst_n`` may be asserted at any time and must stay
-low for at least 32 ``core_clk`` and 8 ``cfg_clk`` cycles, with the clocks
-running when they are released. Either can be applied alone.
-
-Scan
-----
-
-The block has 16 scan chains. Chains 0 to 14 hold the ``core_clk`` registers,
-each within one clock region, numbered from west to east. Chain 15 holds the
-``cfg_clk`` registers, and its ``test_so[15]`` is timed on ``cfg_clk`` in the
-functional mode. The scan flops have only an inverting output, so every
-stage inverts the shifted bit; ``scan_chains.txt`` gives each chain's length
-and order. The reset synchronizers are not on any chain.
+egress bus of one copy can run straight to the traffic manager, with
+``eg_credit`` below them. The register port, clocks, resets and scan pins
+are on the south edge, with ``core_clk`` in the middle and ``scan_clk``
+beside it. Signal pins are on M4 (west and east) and M5 (south), and
+``rab_pin_order.txt`` gives each position. Signals use M1 to M7.
 
 Power
 -----
 
-The static IR drop limit of 2% per rail is the block's own share. The chip
-grid's drop to the block's M7 straps adds to it, so the chip budget must
-leave room for the block's part. The block was analysed with 5 mW per
-payload macro and 1.5 mW per header macro.
+The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide
+on a 10.8 um pitch, which the chip grid must reach from above. The static IR
+drop limit of 2% per rail is the block's own share: the chip grid's drop to
+the straps adds to it, so the chip budget must leave the block its 2%. The
+block's worst drop is 0.59% (VSS) and 0.54% (VDD), with the straps fed along
+their whole length and 5 mW per payload macro and 1.5 mW per header macro.
+
+On the 32-source spray workload of the testbench the block takes 58.7 mW at
+TT, of which 39.1 mW are the SRAM macros (as their views and the stated
+macro powers give them), 4.0 mW the clock tree and 1.1 mW leakage.
+
+Known weaknesses
+----------------
+
+- The SRAM macros have a typical-only timing view and no layout. Slack
+  through them is an estimate, with 10% derate in place of corner views, and
+  DRC and LVS take them as black boxes at their LEF pins.
+- A run of writes to one bank in every cycle starves that bank's reads
+  until the run ends (finding F1 of the design review). A single-port bank
+  cannot avoid it, and the interface specification states it.
+- The shift insertion keeps 17 ps to its 350 ps limit.

@@ -120,10 +120,12 @@ muxes are driven straight from the pins, which brings the budget to 330 ps.
 The clock cells are LVT, the trunk runs on M6 and M7 with a double-width,
 double-spacing rule, and a gate with more than about 80 fF of load is cloned
 rather than followed by a second leaf level. Skew is held to 80 ps over every
-sink, macro clock pins included. The routed tree measures 326 ps in the
-functional mode and 343 ps in shift, where the ``scan_clk`` pin keeps its
-buffer, with 38 ps of skew (``runs/gate_report.txt``). No gate carries more
-than 14 fF, because each drives only a few tree buffers, so none was cloned.
+sink, macro clock pins included. The routed tree measures 316 ps in the
+functional mode and 333 ps in shift, with 62 ps of skew
+(``runs/gate_report.txt``). The ``scan_clk`` pin keeps a port buffer, which
+sign-off requires and which costs the shift mode 16 ps (run r11). No gate
+carries more than 43 fF, because each drives only a few tree buffers, so none
+was cloned.
 
 Constraints
 -----------
@@ -148,9 +150,10 @@ cycles and meets a cut-through bound of 10 cycles with 9 measured (runs r05,
 r09 and r10), so ``WQ_DEPTH`` is 2. At that depth synthesis gives 43,712
 cells and 8,846 flops.
 
-The outline follows from the synthesized area at 52% starting utilization,
-with a core about 1.4 times as wide as tall. At depth 2 the cells take
-6,037 um2 and the macros 12,577 um2:
+The outline was derived at RTL freeze from the synthesized area at 52%
+starting utilization, with a core about 1.4 times as wide as tall, and is
+now fixed in the layout settings. At depth 2 the cells take 6,037 um2 and
+the macros 12,577 um2:
 
 .. code-block:: text
 
@@ -177,14 +180,18 @@ address and control pins at the south end of the pin edge, beside the rows
 of the channel's mouth. Upright, those pins sat at the north end of the
 channel, which has no rows, and the macro clock leaf buffers landed 45 to
 65 um from their pins. Each macro clock leaf is now fixed within 5 um of its
-pin. The bank's write queue and read pipe sit in the channel
-and at its mouth. Below the row a logic band runs west to east: ingress and
-window logic at the west edge, state and arbiter under banks 1 and 2, egress
+pin. The bank's write queue and read pipe are meant for the channel and its
+mouth. Below the row a logic band runs west to east: ingress and window
+logic at the west edge, state and arbiter under banks 1 and 2, egress
 at the east edge, and the register port in the south middle beside the clock
 entry. The write bus runs east from the ingress along the band and turns
 north into each channel, and the read bus leaves the channel mouths towards
 the egress. Both can use M5 to M7 over the macros, whose pins and
 obstructions are on M4 and below.
+
+In the routed layout the channels hold few cells and the bank logic forms a
+strip right under the macro row. The arbiter sits in the south-west and the
+state logic fills most of the south of the band (picture in the README).
 
 Ingress and XOFF pins use the west edge below the macro row, in the
 synchronizer's order, and egress pins the east edge. The register port,
