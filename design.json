@@ -71,7 +71,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=both_resets",
-      "+test=xoff"
+      "+test=xoff",
+      "+test=edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -165,6 +165,7 @@ module rab_tb;
   int tm_latency = CREDIT_LATENCY;
   int tm_latency_spread = 0;
   int tm_spurious = 0;
+  int tm_release = 0;
   bit tm_credit_in_reset = 0;
 
   // Ingress drivers: directed cells first, then the spray sources
@@ -295,6 +296,10 @@ module rab_tb;
     end else if (!tm_hold && tm_due.size() != 0 && tm_due[0] <= cycle) begin
       eg_credit <= 1'b1;
       void'(tm_due.pop_front());
+    end else if (tm_release > 0 && tm_due.size() != 0 && tm_due[0] <= cycle) begin
+      eg_credit <= 1'b1;
+      void'(tm_due.pop_front());
+      tm_release--;
     end else eg_credit <= 1'b0;
   end
 
@@ -354,6 +359,12 @@ module rab_tb;
       end
       if (in_core_reset && core_reset_released_at >= 0 && cycle - core_reset_released_at == LEAVE_RESET_CYCLES + 1)
         fail("ig_xoff still all high 5 cycles after core_rst_n rose");
+
+      // Nothing from before a core reset reaches the egress pins, and a cell offered in the first cycle
+      // out of reset needs LATENCY_IDLE cycles
+      if (in_reset_full || (!in_core_reset && core_left_reset_at >= 0 && cycle - core_left_reset_at < LATENCY_IDLE))
+        egress_quiet_in_reset: assert (eg_valid !== 1'b1)
+          else $error("eg_valid high %0d cycles after the core left reset", cycle - core_left_reset_at);
 
       if (in_reset_full) begin
         if (eg_valid !== 1'b0) fail("eg_valid is not low in core reset");
@@ -421,6 +432,10 @@ module rab_tb;
       if (reg_ack === 1'b0 && ack_before && reg_req && cfg_rst_n && cfg_reset_before) fail("reg_ack fell while reg_req is high");
       if (cfg_rst_n && cfg_reset_before && $isunknown(reg_ack)) fail("reg_ack is unknown");
       if (reg_ack === 1'b1 && $isunknown(reg_rdata)) fail("reg_rdata is unknown while reg_ack is high");
+
+      // LATE_COUNT counts a fault of the block
+      if (reg_ack === 1'b1 && !ack_before && reg_req && !reg_we && reg_addr == ADDR_LATE_COUNT)
+        late_count_zero: assert (reg_rdata === 32'h0) else $error("LATE_COUNT reads %0d", reg_rdata);
     end
     ack_before = reg_ack === 1'b1;
     cfg_reset_before = !cfg_rst_n;
@@ -687,6 +702,7 @@ module rab_tb;
   `include "rab_tb_runs.svh"
 
   initial begin
+    logic [31:0] late_count;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace=%d", trace_source)) trace_source = -1;
@@ -716,10 +732,14 @@ module rab_tb;
       "cfg_reset": run_cfg_reset();
       "both_resets": run_both_resets();
       "xoff": run_xoff();
+      "edges": run_edges();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
     $display("FIGURE cycles %0d", cycle);
+
+    // Every run ends with a read of LATE_COUNT, which the register monitor checks
+    reg_read(ADDR_LATE_COUNT, late_count);
     finish_run();
   end
 

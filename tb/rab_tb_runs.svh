@@ -1367,3 +1367,204 @@
     wait_drained(500, "xoff window");
     check_counters("xoff");
   endtask
+
+  // Cells at the egress pins while watched: the cycle, and per source the last one
+  bit egress_watch = 0;
+  longint egress_seen[$];
+  longint egress_last[SOURCES];
+
+  always @(posedge core_clk)
+    if (checks_on && eg_valid === 1'b1) begin
+      if (egress_watch) egress_seen.push_back(cycle);
+      egress_last[eg_hdr[4:0]] = cycle;
+    end
+
+  function automatic void expect_back_to_back(input int count, input string what);
+    if (egress_seen.size() != count) fail($sformatf("%s: %0d cell(s) left, expected %0d", what, egress_seen.size(), count));
+    for (int index = 1; index < egress_seen.size(); index++)
+      if (egress_seen[index] != egress_seen[index - 1] + 1) begin
+        fail($sformatf("%s: cell %0d left %0d cycles after the one before it, with credit and ready cells",
+                       what, index, egress_seen[index] - egress_seen[index - 1]));
+        break;
+      end
+  endfunction
+
+  task automatic return_credits(input int count);
+    tm_release = count;
+    while (tm_release != 0) @(negedge core_clk);
+  endtask
+
+  // Source 31 settles for 255 ticks from here. Its settling keeps the timer ticks on one grid for about
+  // 4,000 cycles, so a round that starts on the same cycle of that grid meets the ticks the same way.
+  task automatic anchor_ticks();
+    reg_write(ADDR_SETTLE_TIME, 255);
+    if (model.synced[31]) begin
+      offer_drops(31, RESYNC_DROPS);
+      wait_offered();
+    end
+    offer(31, 12'($urandom_range(0, 4095)));
+    wait_offered();
+    reg_write(ADDR_SETTLE_TIME, SETTLE_TIME_RESET);
+  endtask
+
+  task automatic wait_anchor_only(input int timeout, input string what);
+    int waited = 0;
+    wait_offered();
+    while (model.held_total() > 1 && waited < timeout) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (model.held_total() > 1) begin
+      fail($sformatf("%s: %0d entry(s) still held after %0d cycles", what, model.held_total() - 1, timeout));
+      show_held();
+    end
+  endtask
+
+  // Later cells of sources 0 to 30 in consecutive cycles, then for each source the cell at its head's ring
+  // index `delay` cycles after its later cell: the head itself, or E + 32, which is a window drop
+  task automatic head_round(input int delay, input bit drop_at_index);
+    logic [11:0] head[SOURCES];
+    longint start;
+    while (cycle % TICK_CYCLES != 0) @(negedge core_clk);
+    start = cycle + 1;
+    for (int source = 0; source < 31; source++) begin
+      head[source] = model.expected[source];
+      offer(source, 12'(head[source] + 12'd1));
+    end
+    offer_gap(delay - 31);
+    for (int source = 0; source < 31; source++) offer(source, drop_at_index ? 12'(head[source] + 12'd32) : head[source]);
+    wait_anchor_only(400, $sformatf("head round, delay %0d", delay));
+
+    // A later cell leaves no earlier than the timeout. The drop at the head's index holds the timer until
+    // its window check, which may put the skip one tick past HEAD_TIMEOUT + 1, so only the lower bound is
+    // checked here. held_timer checks both bounds with the ticks that a drop holds.
+    if (drop_at_index)
+      for (int source = 0; source < 31; source++)
+        if (egress_last[source] - (start + source) < TICK_CYCLES * model.timeout_ticks)
+          fail($sformatf("source %0d sequence %0d left %0d cycles after it was offered, its head missing and HEAD_TIMEOUT %0d",
+                         source, 12'(head[source] + 12'd1), egress_last[source] - (start + source), model.timeout_ticks));
+  endtask
+
+  // A steady stream of window drops at the head's ring position holds the head timer. The later cell
+  // is offered first, then one drop per cycle for `ticks` ticks. No tick counts while the stream lasts,
+  // so the skip comes HEAD_TIMEOUT to HEAD_TIMEOUT + 1 ticks after the last drop.
+  task automatic held_timer(input int source, input int ticks);
+    logic [11:0] head = model.expected[source];
+    int length = 16 * ticks;
+    int timeout = model.timeout_ticks;
+    string what = $sformatf("head timer of source %0d held by %0d window drops at its ring position", source, length);
+    probe_source = source;
+    probe_seq = 12'(head + 12'd1);
+    probe_latency = -1;
+    offer(source, probe_seq);
+    for (int step = 0; step < length; step++) offer(source, 12'(head + 12'd32 * 12'(1 + step % 8)));
+    wait_probe(length + 16 * (timeout + 2) + 60);
+    if (probe_latency < 0)
+      fail($sformatf("%s: sequence %0d never left", what, probe_seq));
+    else if (probe_latency < length + 16 * (timeout - 1) || probe_latency > length + 16 * (timeout + 1) + 20)
+      fail($sformatf("%s: sequence %0d left %0d cycles after it was offered, expected %0d to %0d", what, probe_seq,
+                     probe_latency, length + 16 * (timeout - 1), length + 16 * (timeout + 1) + 20));
+    probe_source = -1;
+    wait_drained(100, what);
+  endtask
+
+  // Window drops never resynchronize a source that holds a cell
+  task automatic held_drops();
+    reg_write(ADDR_CREDIT_LIMIT, 0);
+    for (int source = 0; source < SOURCES; source++) offer(source, model.expected[source]);
+    wait_offered();
+    for (int source = 0; source < SOURCES; source++) offer_drops(source, RESYNC_DROPS + 8);
+    wait_offered();
+    core_cycles(10);
+    for (int source = 0; source < SOURCES; source++) check_status(source, "window drops while a cell is held");
+    reg_write(ADDR_CREDIT_LIMIT, 32);
+    wait_drained(500, "window drops while a cell is held");
+  endtask
+
+  // The traffic manager holds `outstanding` cells with their credits before CREDIT_LIMIT goes to `limit`.
+  // Every source then has cells ready in every bank and no write is queued, so each cell that the limit
+  // allows is granted in the cycle after the one before it.
+  task automatic credit_edge(input int limit, input int outstanding);
+    int allowed = limit > outstanding ? limit - outstanding : 0;
+    int backlog = (outstanding + allowed + 12 + SOURCES - 1) / SOURCES;
+    int held;
+    int waited;
+    string what = $sformatf("CREDIT_LIMIT %0d with %0d cells outstanding", limit, outstanding);
+
+    tm_hold = 1;
+    reg_write(ADDR_CREDIT_LIMIT, outstanding);
+    for (int step = 0; step < backlog; step++)
+      for (int source = 0; source < SOURCES; source++) offer(source, 12'(model.expected[source] + 12'(step)));
+    wait_offered();
+    for (waited = 0; waited < 400 && tm_held < outstanding; waited++) @(negedge core_clk);
+    core_cycles(20);
+    if (tm_held != outstanding) fail($sformatf("%s: traffic manager holds %0d cells", what, tm_held));
+
+    egress_seen.delete();
+    egress_watch = 1;
+    reg_write(ADDR_CREDIT_LIMIT, limit);
+    core_cycles(40);
+    expect_back_to_back(allowed, $sformatf("%s, raised", what));
+
+    // Credits one at a time up to the limit, then a run of them in consecutive cycles
+    held = tm_held;
+    if (held > limit) begin
+      egress_seen.delete();
+      return_credits(held - limit);
+      core_cycles(40);
+      expect_back_to_back(0, $sformatf("%s, %0d credit(s) back to the limit", what, held - limit));
+    end
+    egress_seen.delete();
+    return_credits(1);
+    core_cycles(40);
+    expect_back_to_back(1, $sformatf("%s, one credit below the limit", what));
+    egress_seen.delete();
+    return_credits(8);
+    core_cycles(40);
+    expect_back_to_back(8, $sformatf("%s, 8 credits in a row", what));
+    egress_watch = 0;
+
+    tm_hold = 0;
+    reg_write(ADDR_CREDIT_LIMIT, 32);
+    wait_drained(1000, what);
+  endtask
+
+  task automatic run_edges();
+    int limits[3] = '{64, 100, 127};
+    watchdog_cycles = 60000;
+    start_run(64, 16);
+
+    for (int source = 0; source < 31; source++) offer(source, 12'($urandom_range(0, 4095)));
+    wait_drained(200, "synchronize");
+
+    // Head in each cycle around its skip
+    model.skip_enabled = 1;
+    model.timeout_ticks = 2;
+    reg_write(ADDR_HEAD_TIMEOUT, 2);
+    anchor_ticks();
+    for (int delay = 31; delay < 55; delay++) head_round(delay, 0);
+    wait_drained(100, "head around its skip");
+    check_counters("head around its skip");
+
+    // Window drop at the head's ring index in each cycle of the third tick
+    model.timeout_ticks = 3;
+    reg_write(ADDR_HEAD_TIMEOUT, 3);
+    anchor_ticks();
+    for (int delay = 31; delay < 51; delay++) head_round(delay, 1);
+    wait_drained(100, "window drop at the head's ring index");
+
+    // A stream of window drops at the head's ring position, on every source
+    for (int source = 0; source < SOURCES; source++) held_timer(source, 5);
+    check_counters("head timer held by window drops");
+    reg_write(ADDR_HEAD_TIMEOUT, 0);
+    model.skip_enabled = 0;
+    check_counters("window drop at the head's ring index");
+
+    held_drops();
+
+    // Credit limits with bit 6 set, from two below the limit to one above it
+    foreach (limits[index])
+      for (int outstanding = limits[index] - 2; outstanding <= limits[index] + 1 && outstanding <= 127; outstanding++)
+        credit_edge(limits[index], outstanding);
+    check_counters("edges");
+  endtask
