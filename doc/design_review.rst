@@ -231,3 +231,93 @@ Each was checked on the design as it stood.
        functional mode and 343 ps in shift over every sink, macro pins
        included.
      - Routed gate report (``runs/gate_report.txt``)
+
+Closure review
+--------------
+
+A review of the closure work before release gave six more items, and the
+tests written for C2 found a seventh. Each was resolved as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The sign-off of record ran on a layout that was built in another work
+       tree and copied into ``build/rab``, so it did not show that the flow
+       rebuilds its own result.
+     - moderate
+     - ``make signoff`` from a clean checkout of one commit, with an empty
+       ``build/`` and the thread count pinned at eight, is the run of record.
+       A first such run at commit cb33ab8 rebuilt the earlier layout byte for
+       byte and passed.
+     - The run of record in ``runs/``
+   * - C2
+     - Seven mutants of the last draw survived: a credit-limit comparator
+       (bit 6 of the limit), the head-timer hold term, counter bit 27, the
+       late-cell guard, the read-pipe valid reset, the first-stage term of the
+       ingress hold and the occupancy term of the resynchronization run.
+     - moderate
+     - A new run drives each reachable one: limits of 64, 100 and 127 with the
+       traffic manager holding two below to one above the limit, a head
+       arriving in each cycle around its skip, window drops on sources that
+       hold a cell, and a stream of window drops at the head's ring position.
+       All 30 mutants of the whole draw and 17 of 20 in control logic are
+       caught. For the late-cell guard and the read-pipe reset, which no input
+       can reach, an assertion checks the claim in every run (``LATE_COUNT``
+       reads 0, ``eg_valid`` stays low through reset), and the plan says why
+       the logic stays. No run can carry a counter into bit 27, and the plan
+       gives the reason.
+     - ``test=edges``; the assertions ``late_count_zero`` and
+       ``egress_quiet_in_reset``, each seen to fail on a scratch copy with the
+       guarded fault
+   * - C3
+     - The runs table gave the overflow of its last four routed runs as n/a.
+     - minor
+     - Filled from the logs of the clean run, and for the two runs at
+       ``WQ_DEPTH`` = 3 from rebuilds of their commits, which say so.
+     - ``runs/runs.rst``
+   * - C4
+     - CI installed its packages with ``|| true``, so a failed install went
+       on silently into the later steps.
+     - minor
+     - CI reports a failed install and then stops with a plain message if
+       ``make``, ``python3``, ``git``, the sign-off command or any tool of
+       the flow is missing. It was seen to stop with the sign-off command and
+       then the synthesis tool left off ``PATH``.
+     - ``.ci/run``
+   * - C5
+     - The README picture showed every layer, so the M5 to M7 wires hid seven
+       of the eight macros and all of the placement.
+     - minor
+     - The picture is drawn from the routed DEF with signal routing and the
+       grid left out: the macro row by bank, the placement coloured by unit,
+       the clock trunk with the regional gates, and the pins on the die
+       edge (``make picture``).
+     - ``runs/layout.png``
+   * - C6
+     - The shift insertion kept 17 ps to its limit, 16 ps more than the
+       functional mode.
+     - minor
+     - Not a placement fault. The ``scan_clk`` pin stands 1.1 um from
+       ``core_clk`` and its buffer beside both pin and clock mux, and the
+       16 ps are the buffer's own delay. Without the buffer the shift
+       insertion fell to 317 ps, but sign-off's electrical check requires a
+       buffer at that port, so it stays and the margin is listed.
+     - Run r11, routed gate report
+   * - C7
+     - The specification promised the head skip within ``HEAD_TIMEOUT`` + 1
+       ticks of the later cell. The timer does not count while a cell at the
+       head's ring position is checked, so a window drop at E[s] + 32 checked
+       across a tick delayed the skip by one tick (72 cycles where the bound
+       gave 62 at a timeout of 2), and a stream of such drops holds it off.
+     - minor
+     - The RTL is right to hold, since that cell may be the head. The
+       interface specification now states that such a tick does not count.
+     - ``test=edges`` (a stream of drops at the head's ring position on every
+       source, both bounds)

@@ -225,7 +225,12 @@ A timer tick is 16 ``core_clk`` cycles. If ``HEAD_TIMEOUT`` is not 0 and
 source s has some cell held while the cell with sequence E[s] is not, for
 ``HEAD_TIMEOUT`` consecutive ticks, the head is skipped: E[s] advances by one
 and ``SKIP_COUNT`` increments. The skip happens between ``HEAD_TIMEOUT`` and
-``HEAD_TIMEOUT`` + 1 ticks after the later cell was accepted. A skip never
+``HEAD_TIMEOUT`` + 1 ticks after the later cell was accepted. A tick does not
+count while a cell at the head's ring position (sequence E[s] modulo 32) is
+being checked or waits to be written, because that cell may be the head. A
+window drop at E[s] + 32 therefore delays the skip by one tick if it is
+checked across a tick, and a steady stream of such drops holds the skip off
+until the stream ends. A skip never
 puts a cell out of order. The head cell itself can still arrive near the
 timeout. The order is then free within 3 cycles of the skip: the head cell
 is either released in order with no skip, or dropped and counted in

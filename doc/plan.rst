@@ -244,7 +244,9 @@ occupancy drops on the edge that loads the grant, so the read in the next
 cycle uses the address registered with the grant. With the hold in place
 the late check never fires, and its removal leaves the state count
 unchanged. It is kept as the second guard that the plan asks for, and
-``LATE_COUNT`` is expected to stay 0.
+``LATE_COUNT`` is expected to stay 0. It costs little, and a fault of the
+hold then shows as a count that software can read. Every testbench run ends
+with a read of ``LATE_COUNT`` under an assertion that it is 0.
 
 Settling and resynchronization (cases S1 and S3 of the design review) were
 added to both models afterwards. The lowering of E is a write in the
@@ -258,3 +260,26 @@ granted. The RTL therefore judges a lowering by the settling state as it
 will stand when E is written, and masks the ready bits. The one-bank runs,
 the only ones that fill a write queue, run without settling to stay under
 the five-minute limit.
+
+Logic that no short test reaches
+--------------------------------
+
+Three mutants of the control logic survive the testbench, and we keep the
+logic as it is:
+
+- The late check, described above, never fires.
+- The reset of the read pipe's valid bit. The bit is reloaded from
+  ``read_pending``, which has its own reset, within two cycles of a core
+  reset, and a core reset lasts at least 32 cycles. The egress register is
+  held in reset meanwhile, so a lost reset would only change ``eg_hdr`` and
+  ``eg_data`` while ``eg_valid`` is low. The reset stays because it costs one
+  gate and leaves the pipe clean without relying on the reset length. An
+  assertion in every run checks that ``eg_valid`` stays low through a core
+  reset and for 8 cycles after the block leaves it.
+- Bit 27 of a 32-bit event counter. A register write clears a counter and
+  cannot preset it, the count rises by at most one per cycle, and scan is
+  stitched in only at layout, so a carry into bit 27 needs 2^27 events. That
+  is 0.13 s of the block's time and about 22 minutes of simulation at the
+  testbench's 100,000 cycles per second, against the 40 s that all runs
+  together may take. The counters are 32 bits wide as the register map
+  requires.
