@@ -174,9 +174,9 @@ the straps adds to it, so the chip budget must leave the block its 2%. The
 block's worst drop is 0.59% (VSS) and 0.54% (VDD), with the straps fed along
 their whole length and 5 mW per payload macro and 1.5 mW per header macro.
 
-On the 32-source spray workload of the testbench the block takes 58.7 mW at
-TT, of which 39.1 mW are the SRAM macros (as their views and the stated
-macro powers give them), 4.0 mW the clock tree and 1.1 mW leakage.
+On the 32-source spray workload of the testbench the block takes 58.5 mW at
+TT, of which 39.0 mW are the SRAM macros (as their views and the stated
+macro powers give them), 3.9 mW the clock tree and 1.1 mW leakage.
 
 Known weaknesses
 ----------------

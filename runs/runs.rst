@@ -129,3 +129,14 @@ from that run's log.
      - 7,446
      - 52,480
      - r10
+   * - release 1.0, clean checkout
+     - d619ec0
+     - SIGNOFF PASS, release bars
+     - +28.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 60
+     - 0
+     - 7,446
+     - 52,480
+     - r11, r12

@@ -13,7 +13,7 @@ rab,exceptions,14
 rab,hold_slack_ns,0.009923
 rab,max_delays_ns,0.941
 rab,period_ns,0.941
-rab,power_mw,58.6797
+rab,power_mw,58.5464
 rab,setup_slack_ns,0.028673
 rab,synth_cells,43712
 rab,timed_endpoints,38522
