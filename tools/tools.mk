@@ -5,11 +5,11 @@ TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr --version 2>/dev/null; \
                    poppy --version 2>/dev/null; eqcheck --version 2>/dev/null)
 
-# Synthesis: netlist, statistics, reports and stages into $(B)
-synthesize = gatesyn tools/synth.tcl $(B) $(SYNTH_THREADS) $(1) $(2)
+# Synthesis: netlist, statistics, reports and stages into $(B), or the folder given third
+synthesize = gatesyn tools/synth.tcl $(or $(3),$(B)) $(SYNTH_THREADS) $(1) $(2)
 
-# Layout: one stage script, run from the repository root
-layout = RAB_BUILD=$(B) RAB_THREADS=$(THREADS) $(2) \
+# Layout: one stage script, run from the repository root, on $(B) or the build folder given third
+layout = RAB_BUILD=$(or $(3),$(B)) RAB_THREADS=$(THREADS) $(2) \
          laypnr -exit -no_splash -threads $(THREADS) $(1)
 
 # Kit cell models for the wrappers in the RTL and for netlists

@@ -1,9 +1,10 @@
 #!/bin/sh
 # Four-state testbench runs in Poppy: no control output may be unknown once reset has acted
-# Usage: tools/xcheck/xcheck.sh [OUTPUT_DIR [RTL_DIR]], from the project root
+# Usage: tools/xcheck/xcheck.sh [OUTPUT_DIR [RTL_DIR [TB_DIR]]], from the project root
 set -u
 out=${1:-build/xcheck}
 rtl=${2:-rtl}
+tb=${3:-tb}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$out/kit"
 
@@ -17,8 +18,8 @@ done
   ls "$rtl"/*.sv | grep -v '_pkg\.sv$'
   ls "$rtl"/sim/*.sv
   for model in "$out"/kit/*.v; do echo "-v $model"; done
-  echo "+incdir+tb"
-  cat tools/xcheck/bench.f
+  echo "+incdir+$tb"
+  sed "s#^tb/#$tb/#" tools/xcheck/bench.f
 } > "$out/files.f"
 
 # Both resets from an unknown start, then a core reset alone in traffic
