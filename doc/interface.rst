@@ -177,6 +177,39 @@ ignored, so the count never goes below 0 and grants never stop for good, but
 a traffic manager that kept its cells over the reset could receive up to
 ``CREDIT_LIMIT`` more.
 
+Outstanding count
+~~~~~~~~~~~~~~~~~
+
+``OUTSTANDING`` reads the count that ``CREDIT_LIMIT`` is compared with. Inside
+the block a grant counts before its cell reaches the pins, and a credit counts
+after it has arrived, so the count is not one signal in every cycle. It is
+defined here from the pins instead.
+
+Cycles are ``core_clk`` cycles. A cell sent with ``eg_valid`` high in cycle s
+counts from cycle s - 2, and a credit with ``eg_credit`` high in cycle c counts
+from cycle c + 2. The count N(t) is the number of cells that count by cycle t
+less the number of credits that count by cycle t. Where a cell and a credit
+count from the same cycle, the cell is taken first. A credit that would take
+N below 0 is ignored and never counts. A core reset sets N to 0, and N counts
+only cells and credits of cycles after the block has left reset.
+
+A read of ``OUTSTANDING`` samples N in one ``core_clk`` cycle between the
+rising edge of ``reg_req`` and the rising edge of ``reg_ack``, and returns
+N(t) of that cycle. The host cannot tell which cycle it was, so a read is
+checked against the window:
+
+- while N is the same in every cycle of the window, the read returns it
+  exactly;
+- while N moves, the read returns one of the values that N takes in the
+  window.
+
+Bits [31:8] read 0. A write to ``OUTSTANDING`` is ignored and acknowledged.
+For example, with ``CREDIT_LIMIT`` at 4 and every credit held back, N stays at
+4 once the fourth cell has been granted, and a read returns 4. If the four
+credits then return on consecutive cycles c to c + 3 during a read, the read
+returns 4, 3, 2, 1 or 0, depending on where cycles c + 2 to c + 5 fall in the
+window.
+
 Flow control
 ~~~~~~~~~~~~
 
@@ -284,6 +317,7 @@ Address  Name                      Mode  Reset       Bits
 0x002    ``XOFF_THRESHOLD``        RW    24          [5:0] occupancy at which ``ig_xoff`` rises
 0x003    ``HEAD_TIMEOUT``          RW    0           [7:0] head timeout in ticks of 16 cycles, 0 disables
 0x004    ``SETTLE_TIME``           RW    32          [7:0] settling time in ticks of 16 cycles, 0 disables
+0x005    ``OUTSTANDING``           RO    0           [7:0] outstanding egress cells (see outstanding count), from release 1.1
 0x008    ``PRIORITY_LO``           RW    0           [2s+1:2s] priority of source s, for s = 0 to 15
 0x009    ``PRIORITY_HI``           RW    0           [2s-31:2s-32] priority of source s, for s = 16 to 31
 0x010    ``ACCEPT_COUNT``          RC    0           [31:0] accepted cells
