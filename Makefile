@@ -1,6 +1,8 @@
 # Aquila-RAB: synthesis to GDS, sign-off and checks
 
 B ?= build/rab
+E := build/rab_eco1
+R := $(E)
 THREADS ?= 8
 SYNTH_THREADS ?= 4
 
@@ -12,12 +14,12 @@ SDC := constraints/rab_func.sdc constraints/rab_shift.sdc
 CONFIG := signoff/rab.toml
 VIEW_CORNERS := ss tt ff
 
-# Output of a step goes to its log, which is shown in part when the step fails
-log = > $(B)/logs/$(1).log 2>&1 || { tail -40 $(B)/logs/$(1).log; exit 1; }
+# Output of a step goes to its log, in $(B) or the folder given second, which is shown in part when the step fails
+log = > $(or $(2),$(B))/logs/$(1).log 2>&1 || { tail -40 $(or $(2),$(B))/logs/$(1).log; exit 1; }
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route eco finish views images picture handoff handoff-update signoff checks gate-report \
+.PHONY: eco-source eco-synth eco-start eco-layout signoff-1.0 all synth floorplan place cts route eco finish views images picture handoff handoff-update signoff checks gate-report \
         floorplan-check handoff-check scan-shift xcheck depths ci ci-flow early equiv model bench tools-present clean FORCE
 
 all: finish
@@ -66,35 +68,38 @@ $(B)/final.gds: $(B)/.7_finish.inputs
 $(B)/final_%.lib: $(B)/final.gds flow/7_views.tcl
 	$(call layout,flow/7_views.tcl,RAB_VIEW_CORNER=$*) $(call log,7_views_$*)
 
-# Hand-off views
+$(E)/final_%.lib: $(E)/final.gds flow/7_views.tcl
+	$(call layout,flow/7_views.tcl,RAB_VIEW_CORNER=$*,$(E)) $(call log,7_views_$*,$(E))
+
+# Hand-off views of the release build R
 # Every view that chip integration takes goes into one folder. The small text views are also committed in
 # handoff/, and sign-off proves them equal to the ones built here.
-HANDOFF := $(B)/handoff
+HANDOFF := $(R)/handoff
 TEXT_VIEWS := rab.lef rab_ss.lib rab_tt.lib rab_ff.lib rab_func.sdc rab_shift.sdc rab_pin_order.txt
 
 handoff: $(TEXT_VIEWS:%=$(HANDOFF)/%) $(HANDOFF)/rab_gate_report.txt
-	cp $(B)/final.gds $(HANDOFF)/rab.gds
-	cp $(B)/final.odb $(HANDOFF)/rab.odb
-	cp $(B)/final.v $(HANDOFF)/rab.v
-	cp $(B)/final.spef $(HANDOFF)/rab.spef
+	cp $(R)/final.gds $(HANDOFF)/rab.gds
+	cp $(R)/final.odb $(HANDOFF)/rab.odb
+	cp $(R)/final.v $(HANDOFF)/rab.v
+	cp $(R)/final.spef $(HANDOFF)/rab.spef
 
-$(HANDOFF)/rab.lef: $(B)/final.gds scripts/handoff_view.py
+$(HANDOFF)/rab.lef: $(R)/final.gds scripts/handoff_view.py
 	@mkdir -p $(HANDOFF)
-	python3 scripts/handoff_view.py $(B)/final.lef $@
+	python3 scripts/handoff_view.py $(R)/final.lef $@
 
-$(HANDOFF)/rab_%.lib: $(B)/final_%.lib scripts/handoff_view.py
+$(HANDOFF)/rab_%.lib: $(R)/final_%.lib scripts/handoff_view.py
 	@mkdir -p $(HANDOFF)
 	python3 scripts/handoff_view.py $< $@
 
-$(HANDOFF)/rab_pin_order.txt: $(B)/final.gds scripts/handoff_view.py
+$(HANDOFF)/rab_pin_order.txt: $(R)/final.gds scripts/handoff_view.py
 	@mkdir -p $(HANDOFF)
-	python3 scripts/handoff_view.py $(B)/pin_order.txt $@
+	python3 scripts/handoff_view.py $(R)/pin_order.txt $@
 
-$(HANDOFF)/rab_%.sdc: $(B)/final.gds flow/handoff_sdc.tcl $(SDC)
+$(HANDOFF)/rab_%.sdc: $(R)/final.gds flow/handoff_sdc.tcl $(SDC)
 	@mkdir -p $(HANDOFF)
-	$(call layout,flow/handoff_sdc.tcl,RAB_MODE=$*) $(call log,handoff_sdc_$*)
+	$(call layout,flow/handoff_sdc.tcl,RAB_MODE=$*,$(R)) $(call log,handoff_sdc_$*,$(R))
 
-$(HANDOFF)/rab_gate_report.txt: $(B)/reports/gate_report.txt
+$(HANDOFF)/rab_gate_report.txt: $(R)/reports/gate_report.txt
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -102,14 +107,14 @@ handoff-update: $(TEXT_VIEWS:%=$(HANDOFF)/%)
 	cp $^ handoff/
 
 # README picture: macro row, placement by unit, clock trunk and regional gates, pins
-picture: $(B)/final.gds scripts/layout_picture.py
-	python3 scripts/layout_picture.py --def $(B)/final.def --out runs/layout.png \
+picture: $(R)/final.gds scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(R)/final.def --out runs/layout.png \
 	    --lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	          $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 
-images: $(B)/final.gds
-	QT_QPA_PLATFORM=offscreen RAB_BUILD=$(B) RAB_STAGE=final openroad -exit -no_splash flow/images.tcl \
-	    $(call log,images)
+images: $(R)/final.gds
+	QT_QPA_PLATFORM=offscreen RAB_BUILD=$(R) RAB_STAGE=final openroad -exit -no_splash flow/images.tcl \
+	    $(call log,images,$(R))
 
 # Each tool that the flow calls must be installed
 tools-present:
@@ -138,40 +143,96 @@ equiv: $(B)/3_place.v
 early: $(B)/3_place.def
 	signoff run $(CONFIG) -j $(THREADS) --early $(B)/3_place.def
 
-ci: ci-flow early
+ci: ci-flow early eco-source
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out build/ci/eco1
+
+# Release 1.1
+# The OUTSTANDING register is an ECO on the routed database of release 1.0. The RTL and testbench stay as
+# released, the patch in eco/ is applied to a copy, and the copy is synthesized for the equivalence reference.
+# The ECO starts only from a rebuilt 1.0 database that matches its record.
+ECO_PATCH := eco/rab_eco1.patch
+ECO_RTL := $(RTL:%=$(E)/src/%)
+ECO_CONFIG := signoff/rab_eco1.toml
+
+eco-source: $(E)/src/.patched
+eco-synth: $(E)/1_synth.v
+eco-start: $(E)/.start
+
+$(E)/.source.inputs: FORCE
+	@$(STAMP) $@ $(sort $(wildcard rtl/*.sv rtl/sim/*.sv tb/*)) $(ECO_PATCH)
+
+$(E)/src/.patched: $(E)/.source.inputs
+	rm -rf $(E)/src
+	mkdir -p $(E)/src
+	cp -r rtl tb $(E)/src/
+	patch -d $(E)/src -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+$(E)/.1_synth.inputs: $(E)/src/.patched FORCE
+	@$(STAMP) $@ $(ECO_RTL) tools/synth.tcl constraints/rab_func.sdc --text "$(TOOL_VERSIONS)"
+
+$(E)/1_synth.v: $(E)/.1_synth.inputs
+	@mkdir -p $(E)/logs
+	$(call synthesize,constraints/rab_func.sdc,$(ECO_RTL),$(E)) $(call log,1_synth,$(E))
+
+$(E)/.start: $(B)/final.gds eco/rab_eco1_start.txt scripts/check_start.py
+	@mkdir -p $(E)
+	python3 scripts/check_start.py eco/rab_eco1_start.txt --threads $(THREADS)
+	touch $@
+
+# ECO layout: edit the routed 1.0 database, route the patch's nets with every other wire held, splice, finish
+eco-layout: $(E)/final.gds $(VIEW_CORNERS:%=$(E)/final_%.lib)
+
+$(E)/.eco1.inputs: $(E)/.start FORCE
+	@$(STAMP) $@ $(B)/final.odb $(B)/final.def $(B)/pin_order.txt $(B)/scan_chains.txt \
+	    eco/rab_eco1_edit.tcl eco/rab_eco1_route.tcl eco/rab_eco1_finish.tcl eco/splice_def.py \
+	    $(SDC) --search flow --search constraints --search eco --text "$(TOOL_VERSIONS)"
+
+$(E)/final.gds: $(E)/.eco1.inputs
+	@mkdir -p $(E)/logs $(E)/reports
+	cp $(B)/pin_order.txt $(B)/scan_chains.txt $(E)/
+	$(call layout,eco/rab_eco1_edit.tcl,RAB_ECO_START=$(B),$(E)) $(call log,eco1_edit,$(E))
+	$(call layout,eco/rab_eco1_route.tcl,,$(E)) $(call log,eco1_route,$(E))
+	python3 eco/splice_def.py $(E)/eco1_edit.def $(E)/eco1_route.def $(E)/eco1_nets.txt $(E)/eco1_spliced.def
+	$(call layout,eco/rab_eco1_finish.tcl,,$(E)) $(call log,eco1_finish,$(E))
 
 # Sign-off
-# SIGNOFF_FLAGS takes --record for the run of record and --release for a release.
-signoff: finish handoff
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+# Release 1.1 is signed off: the 1.0 build, the ECO on it, its hand-off views, the ECO configuration and the
+# project's own checks. SIGNOFF_FLAGS takes --record for the run of record and --release for a release.
+signoff: finish eco-synth eco-layout handoff
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+
+# Release 1.0 on its own build; its hand-off views are no longer the committed ones
+signoff-1.0: finish
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 checks: floorplan-check scan-shift gate-report xcheck handoff-check
 
 # Hand-off constraints timed against the source constraints, each mode and corner in a session of its own
 handoff-check: $(HANDOFF)/rab_func.sdc $(HANDOFF)/rab_shift.sdc flow/handoff_sdc_check.tcl
-	$(call layout,flow/handoff_sdc_check.tcl) $(call log,handoff_check)
-	grep -E "^(func|shift) " $(B)/logs/handoff_check.log
+	$(call layout,flow/handoff_sdc_check.tcl,,$(R)) $(call log,handoff_check,$(R))
+	grep -E "^(func|shift) " $(R)/logs/handoff_check.log
 
-floorplan-check: $(B)/final.gds
-	python3 scripts/check_floorplan.py --def $(B)/final.def --chains $(B)/scan_chains.txt
+floorplan-check: $(R)/final.gds
+	python3 scripts/check_floorplan.py --def $(R)/final.def --chains $(R)/scan_chains.txt
 
 # Four-state run: no control output unknown after reset
-xcheck:
-	tools/xcheck/xcheck.sh build/xcheck
+xcheck: $(E)/src/.patched
+	tools/xcheck/xcheck.sh build/xcheck $(E)/src/rtl $(E)/src/tb
 
-scan-shift: $(B)/final.gds
-	$(call scan_shift,$(B)/scan_shift,$(B)/final.v,$(B)/scan_chains.txt)
+scan-shift: $(R)/final.gds
+	$(call scan_shift,$(R)/scan_shift,$(R)/final.v,$(R)/scan_chains.txt)
 
-gate-report: $(B)/reports/gate_report.txt
+gate-report: $(R)/reports/gate_report.txt
 
-$(B)/reports/gate_report.txt: $(B)/final.gds flow/gate_report.tcl scripts/gate_report.py scripts/check_clock_targets.py
-	$(call layout,flow/gate_report.tcl,RAB_MODE=func RAB_DB=$(B)/final.odb) $(call log,gate_report_func)
-	$(call layout,flow/gate_report.tcl,RAB_MODE=shift RAB_DB=$(B)/final.odb) $(call log,gate_report_shift)
+$(R)/reports/gate_report.txt: $(R)/final.gds flow/gate_report.tcl scripts/gate_report.py scripts/check_clock_targets.py
+	$(call layout,flow/gate_report.tcl,RAB_MODE=func RAB_DB=$(R)/final.odb,$(R)) $(call log,gate_report_func,$(R))
+	$(call layout,flow/gate_report.tcl,RAB_MODE=shift RAB_DB=$(R)/final.odb,$(R)) $(call log,gate_report_shift,$(R))
 	echo "# Regional gates of the routed block at SS in func, and the clock targets in func and shift" > $@.part
-	python3 scripts/gate_report.py --reports $(B)/reports >> $@.part || { cat $@.part; exit 1; }
-	python3 scripts/check_clock_targets.py --reports $(B)/reports >> $@.part || { cat $@.part; exit 1; }
+	python3 scripts/gate_report.py --reports $(R)/reports >> $@.part || { cat $@.part; exit 1; }
+	python3 scripts/check_clock_targets.py --reports $(R)/reports >> $@.part || { cat $@.part; exit 1; }
 	cat $@.part
 	mv $@.part $@
 

@@ -78,20 +78,3 @@ hold = { test_se = 0 }
 ports = ["test_si*", "test_so*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan, so the functional comparison holds scan enable low and leaves the scan outputs out"
-
-# Hand-off views, committed for chip integration and rebuilt by 'make handoff'
-[[rebuilt]]
-committed = "handoff/rab.lef"
-built = "$build/handoff/rab.lef"
-
-[[rebuilt]]
-committed = "handoff/rab_*.lib"
-built = "$build/handoff/rab_*.lib"
-
-[[rebuilt]]
-committed = "handoff/rab_*.sdc"
-built = "$build/handoff/rab_*.sdc"
-
-[[rebuilt]]
-committed = "handoff/rab_pin_order.txt"
-built = "$build/handoff/rab_pin_order.txt"
