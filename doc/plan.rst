@@ -283,3 +283,53 @@ logic as it is:
   testbench's 100,000 cycles per second, against the 40 s that all runs
   together may take. The counters are 32 bits wide as the register map
   requires.
+
+Release 1.1: the OUTSTANDING register by ECO
+---------------------------------------------
+
+The arbiter already holds the outstanding count in eight flops, which the
+credit check compares with ``CREDIT_LIMIT``. Release 1.1 reads those flops
+through the register read mux at word 0x005. No register is added, so the
+clock tree and the scan chains stay as released. The count moves on
+``arb_clock``, and the read-data register sits on the same gated clock, so
+the read needs no crossing of its own: it is sampled in the access cycle
+like every other register, which is why the interface specification gives
+the value as the count of one cycle in the read window.
+
+The change is an ECO on the routed database of release 1.0. The frozen RTL
+and testbench stay as they are, and the patch in ``eco/`` is applied to a
+copy. The copy is synthesized only to give the equivalence check its
+reference. The layout change is written by hand, because a resynthesized
+read mux would bring hundreds of new gates where the function needs 22:
+
+================  =====  ==================================================
+Function          Cells  Cells used
+================  =====  ==================================================
+address decode    3      two ``AND5x1`` on the zero bits, one ``AND2x2``
+access select     3      ``AND3x1`` (no acknowledge, read, out of reset),
+                         ``NOR3x1`` (address bits 0 and 2, request),
+                         ``NAND3x1`` giving the inverted select
+read mux          16     per bit a ``NOR2x1`` (select and count) and an
+                         ``OR2x2`` into the read-data register's input
+================  =====  ==================================================
+
+Every flop has only an inverted output, so the patch takes the address,
+request, acknowledge, write, reset and count bits in their inverted form and
+picks its gates to suit. The cells are RVT, like the rest of the register
+logic. The patch's paths are short: the decode sits within 15 um of the
+address hold registers, and the longest path into the read-data register is
+the existing read mux, which the OR adds about 50 ps to.
+
+The ECO keeps everything else of the released layout. Each cell goes on the
+nearest run of fill beside its fan-in and fan-out, with every start cell
+locked, and only the fill under it is taken out. The patch's 54 nets (22 new,
+32 of the start whose pins changed) are routed in a scratch session in which
+every other net is held as special wiring, because the router otherwise
+reroutes neighbours and clock trunks, and their wiring is spliced back into
+the database.
+
+Had spare cells been placed near the register block in release 1.0, the
+change could have been made in metal alone. It would have needed spares of
+these functions within about 20 um of the read-data register, or about 40
+two-input NAND and NOR gates and a few inverters from a generic spare set.
+Release 1.0 placed no spares.

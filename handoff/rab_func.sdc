@@ -65,9 +65,9 @@ set_input_delay {*}$core -min 0 [get_ports eg_credit]
 # Register port (south, cfg_clk)
 # cfg_clk: mean arrival 248.4 ps at SS, 179.6 ps at TT and 139.6 ps at FF
 set cfg [list -clock cfg_clk -reference_pin [get_pins [dict get {
-  ss {u_cfg_if.hold_data[11]$_DFFE_PP_/CLK}
-  tt {u_cfg_if.read_data[21]$_DFFE_PP_/CLK}
-  ff {u_cfg_if.read_data[27]$_DFFE_PP_/CLK}
+  ss {u_cfg_if.read_data[14]$_DFFE_PP_/CLK}
+  tt {u_cfg_if.read_data[28]$_DFFE_PP_/CLK}
+  ff {u_cfg_if.read_data[19]$_DFFE_PP_/CLK}
 } $::rab_corner]]]
 set request [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$cfg -max 2500 $request
