@@ -62,6 +62,8 @@ set patch_cells [get_cells eco1_*]
 puts "patch: worst setup path through the patch"
 report_checks -path_delay max -through [get_pins -of_objects $patch_cells -filter "direction == output"] \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1
+puts "patch: worst setup path through the decode and select"
+report_checks -path_delay max -through [get_pins eco1_select_n/Y] -format full_clock_expanded -digits 1
 puts "patch: worst hold path through the patch"
 report_checks -path_delay min -through [get_pins -of_objects $patch_cells -filter "direction == output"] \
     -format full_clock_expanded -digits 1
