@@ -321,3 +321,88 @@ tests written for C2 found a seventh. Each was resolved as the table says.
        interface specification now states that such a tick does not count.
      - ``test=edges`` (a stream of drops at the head's ring position on every
        source, both bounds)
+
+Review of the ECO plan for release 1.1
+--------------------------------------
+
+Release 1.1 adds the ``OUTSTANDING`` register by an ECO on the routed
+database of release 1.0. The plan for that ECO was reviewed before the
+change was made, together with one item left from the release of 1.0 (L1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The flow's ECO stage legalizes and repairs with every cell free, and
+       the router reroutes neighbours and clock trunks of the nets it
+       touches (the sign-off command's notes on closing, section ECOs). Run
+       on the released database it would move start cells and wires, and
+       the shift insertion keeps only 17 ps to its limit.
+     - serious
+     - Every start cell is locked while the patch is legalized, and each
+       patch cell is put on the nearest run of fill beside its fan-in and
+       fan-out, so legalization moves nothing. The patch met timing without a
+       repair round. Its nets are routed in a scratch session in which every
+       other routed net is held as special wiring, and only their wiring is
+       spliced back.
+     - Sign-off's frozen check on placement, clock tree, pins and outline,
+       and the goals on ``cells_moved`` (0) and ``nets_rerouted`` (54)
+   * - E2
+     - Editing ``rtl/`` and ``tb/`` for the register would leave no source
+       from which ``make`` rebuilds the released database, and the release
+       could no longer be reproduced.
+     - serious
+     - The RTL and testbench change is a patch in ``eco/``, applied by
+       ``make eco-source`` to a copy in the build folder, which is
+       synthesized and simulated. ``rtl/``, ``tb/`` and the flow's stage
+       scripts stay as released.
+     - Sign-off's lock check; the start check below, which passes only on
+       the rebuilt 1.0 database
+   * - E3
+     - Nothing said which database the ECO starts from, so a rebuild with
+       another thread count or tool version would patch a different layout
+       without notice.
+     - moderate
+     - ``eco/rab_eco1_start.txt`` records the SHA-256 of the routed DEF of
+       release 1.0, the thread count and the hash of the tool versions in the
+       stage stamps. ``make eco-start`` compares all three and stops on a
+       mismatch. It was seen to stop at 4 threads and on another DEF.
+     - ``make eco-start``, run by ``make signoff``
+   * - E4
+     - Inside the block a grant counts before its cell reaches the pins and a
+       credit after it arrives, so the count is not one signal in every cycle
+       and a register read of it could not be checked at the pins.
+     - moderate
+     - The interface specification defines the count from the pins (a cell
+       counts from 2 cycles before ``eg_valid``, a credit from 2 cycles after
+       ``eg_credit``) and gives the read window between the rising edges of
+       ``reg_req`` and ``reg_ack``. A read while the count is still is exact,
+       and a read while it moves returns one of the values it takes in the
+       window.
+     - The testbench's ``OUTSTANDING`` checks: still and moving reads in
+       ``credits``, ``edges`` and ``workload``, reset and write checks in
+       ``registers``, ``core_reset`` and ``both_resets``, and the Python
+       model's drained totals in ``window``
+   * - E5
+     - Logic copied from a resynthesized netlist carries that synthesis's
+       generated names, which can equal names of the start. An instance and
+       a net of one name broke the netlist readers once before.
+     - moderate
+     - The patch is written cell by cell. Every instance it adds is named
+       ``eco1_`` and a function, every net ``eco1_net_`` and a function, and
+       the finish stops on an instance and a net of one name. A first run
+       that gave nets the instances' names was stopped there.
+     - ``eco/rab_eco1_finish.tcl``; sign-off's equiv and rtl checks
+   * - L1
+     - The README named the tag ``v1.0``, but only the branch is delivered,
+       so the release could not be found by that name.
+     - minor
+     - The README keeps a release list with each release's version, commit,
+       run of record, start DEF hash and change.
+     - README

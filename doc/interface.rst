@@ -190,8 +190,11 @@ counts from cycle s - 2, and a credit with ``eg_credit`` high in cycle c counts
 from cycle c + 2. The count N(t) is the number of cells that count by cycle t
 less the number of credits that count by cycle t. Where a cell and a credit
 count from the same cycle, the cell is taken first. A credit that would take
-N below 0 is ignored and never counts. A core reset sets N to 0, and N counts
-only cells and credits of cycles after the block has left reset.
+N below 0 is ignored and never counts. A core reset sets N to 0 from the
+cycle in which ``core_rst_n`` falls, and N then counts only cells and credits
+at the pins in cycles after the block has left reset. A read whose window
+holds a core reset follows the register port's rules for a core reset (see
+resets), so a read performed after the reset returns the count after it.
 
 A read of ``OUTSTANDING`` samples N in one ``core_clk`` cycle between the
 rising edge of ``reg_req`` and the rising edge of ``reg_ack``, and returns
