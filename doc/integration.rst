@@ -6,14 +6,57 @@ is a hard block of 225.504 by 166.320 um with its own clock trunk and power
 grid. This note lists what chip integration receives and what it must
 provide. The behaviour at the ports is in the interface specification.
 
-Figures in this note come from the release run, the sign-off run of record
-named in the README, unless a line names another source.
+Figures in this note come from the release run of release 1.1 (run r14),
+the sign-off run of record named in the README, unless a line names another
+source.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register and changes nothing at the block's boundary.
+The pins, their order, the outline, the clock tree and the scan chains are
+those of release 1.0, so a floorplan made for 1.0 takes 1.1 unchanged.
+
+========  =================  ====  =====  ================================================
+Address   Name               Mode  Reset  Bits
+========  =================  ====  =====  ================================================
+0x005     ``OUTSTANDING``    RO    0      [7:0] outstanding egress cells, the count that
+                                          ``CREDIT_LIMIT`` is compared with
+========  =================  ====  =====  ================================================
+
+The traffic manager's credit loop can be brought up by reading it: with
+credits held back it reads ``CREDIT_LIMIT``, and once every credit has
+returned it reads 0. A read while cells or credits move returns one of the
+values the count takes in the read window, as the interface specification
+defines from the pins. A write is ignored and acknowledged. Before 1.1 the
+address read 0.
+
+These figures moved from release 1.0. Every other figure of this note, the
+clock arrivals, insertion, skew and IR drop included, is the same to the
+digits given.
+
+=================================  ===============  ============================
+Figure                             Release 1.0      Release 1.1
+=================================  ===============  ============================
+placed cells                       52,480           52,502
+cell area without macros           7,446 um2        7,448 um2
+enable slack, ``u_egress_gate``    127.8 ps         103.2 ps
+enable slack, ``g_bank[0]`` gate   242.7 ps         242.1 ps
+power on the spray workload, TT    58.5 mW          58.4 mW
+Liberty views                      from 1.0         rebuilt from the 1.1 layout
+=================================  ===============  ============================
+
+The egress gate's enable slack fell because its worst enable path starts at
+the core reset synchronizer's output, which the patch also reads, so that
+net has one load more (71 ps from clock to output at SS). The least enable slack of any gate is still
+51.1 ps (``g_bank[2]``). The power moved with the testbench's workload run,
+which now reads ``OUTSTANDING`` during the measurement.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/rab/handoff``. The text views are also committed in ``handoff/``, and
+``build/rab_eco1/handoff``. The text views are also committed in ``handoff/``, and
 every sign-off run proves the committed copies equal to the ones just built.
 
 ========================  =========  ==================================================================
@@ -21,7 +64,7 @@ File                      Corner     How it is made
 ========================  =========  ==================================================================
 ``rab.gds``               none       the routed layout streamed with the kit's cell layouts; the SRAM
                                      macros are the kit's abstracts, without their inner layout
-``rab.odb``               none       the routed database after the ECO, fill and taps
+``rab.odb``               none       the routed database after the ECO of 1.1, fill and taps
 ``rab.v``                 none       the routed netlist with scan chains stitched, fill and taps left out
 ``rab.spef``              all        parasitics from the kit's single set of extraction rules, which
                                      serve every corner
@@ -174,7 +217,7 @@ the straps adds to it, so the chip budget must leave the block its 2%. The
 block's worst drop is 0.59% (VSS) and 0.54% (VDD), with the straps fed along
 their whole length and 5 mW per payload macro and 1.5 mW per header macro.
 
-On the 32-source spray workload of the testbench the block takes 58.5 mW at
+On the 32-source spray workload of the testbench the block takes 58.4 mW at
 TT, of which 39.0 mW are the SRAM macros (as their views and the stated
 macro powers give them), 3.9 mW the clock tree and 1.1 mW leakage.
 

@@ -140,3 +140,25 @@ from that run's log.
      - 7,446
      - 52,480
      - r11, r12
+   * - ECO 1 on release 1.0 (``OUTSTANDING``)
+     - a2ba317
+     - sign-off (function and layout)
+     - +28.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0 (patch nets only)
+     - 0
+     - 7,448
+     - 52,502
+     - r13
+   * - release 1.1, clean checkout
+     - e8bb7d4
+     - SIGNOFF PASS, release bars
+     - +28.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0 (patch nets only)
+     - 0
+     - 7,448
+     - 52,502
+     - r13, r14

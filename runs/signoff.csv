@@ -18,3 +18,22 @@ rab,setup_slack_ns,0.028673
 rab,synth_cells,43712
 rab,timed_endpoints,38522
 rab,wire_length_um,682732
+rab_eco1,bench_cut_through_cycles,9
+rab_eco1,bench_cut_through_sustained_cycles,30
+rab_eco1,bench_cycles,8132
+rab_eco1,bench_egress_permille,983
+rab_eco1,bench_workload_end_ns,5728
+rab_eco1,bench_workload_start_ns,1964
+rab_eco1,cell_area_um2,7448.19
+rab_eco1,core_area_um2,26037.8
+rab_eco1,die_area_um2,37505.8
+rab_eco1,excepted_endpoints,712
+rab_eco1,exceptions,14
+rab_eco1,hold_slack_ns,0.009923
+rab_eco1,max_delays_ns,0.941
+rab_eco1,period_ns,0.941
+rab_eco1,power_mw,58.4162
+rab_eco1,setup_slack_ns,0.028659
+rab_eco1,synth_cells,43440
+rab_eco1,timed_endpoints,38522
+rab_eco1,wire_length_um,682940
