@@ -8,6 +8,9 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr --version 2>/dev/
 # Synthesis: netlist, statistics, reports and stages into $(B), or the folder given third
 synthesize = gatesyn tools/synth.tcl $(or $(3),$(B)) $(SYNTH_THREADS) $(1) $(2)
 
+# Synthesis by another script (the speed grade's): script, SDC, RTL files and build folder
+synthesize_with = gatesyn $(1) $(or $(4),$(B)) $(SYNTH_THREADS) $(2) $(3)
+
 # Layout: one stage script, run from the repository root, on $(B) or the build folder given third
 layout = RAB_BUILD=$(or $(3),$(B)) RAB_THREADS=$(THREADS) $(2) \
          laypnr -exit -no_splash -threads $(THREADS) $(1)
