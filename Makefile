@@ -197,10 +197,166 @@ $(E)/final.gds: $(E)/.eco1.inputs
 	python3 eco/splice_def.py $(E)/eco1_edit.def $(E)/eco1_route.def $(E)/eco1_nets.txt $(E)/eco1_spliced.def
 	$(call layout,eco/rab_eco1_finish.tcl,,$(E)) $(call log,eco1_finish,$(E))
 
+# Release 1.2: the 1.1875 GHz speed grade
+# A new implementation from the RTL of release 1.1 (rtl/ with the ECO patch), with a timing patch in fast/ where
+# a path report calls for one, the grade's constraints at 842 ps, synthesis script and layout stages under fast/.
+# The stages of 1.0 and 1.1 are not touched by any setting of the grade. The footprint is that of the routed 1.1
+# layout: its pins are drawn from fast/rab_fast_pins.txt, which must equal those of the rebuilt 1.1 DEF.
+F := build/rab_fast
+FAST_PATCH := $(wildcard fast/rab_fast.patch)
+FAST_SDC := constraints/rab_fast_func.sdc constraints/rab_fast_shift.sdc
+FAST_SYNTH_SCRIPT ?= tools/synth_fast.tcl
+FAST_RTL := $(RTL:%=$(F)/src/%)
+FAST_CONFIG := signoff/rab_fast.toml
+FAST_HANDOFF := $(F)/handoff
+FAST_SEARCH := --search fast --search flow --search constraints
+
+.PHONY: fast-source fast-synth fast-start fast-place fast-layout fast-views fast-handoff fast-handoff-update \
+        fast-checks fast-early fast-ci-flow fast-equiv fast-gate-report fast-floorplan-check fast-scan-shift \
+        fast-handoff-check fast-spares place-hash signoff-1.1
+
+fast-source: $(F)/src/.patched
+fast-synth: $(F)/1_synth.v
+fast-place: $(F)/3_place.odb
+fast-layout: $(F)/final.gds $(VIEW_CORNERS:%=$(F)/final_%.lib)
+
+$(F)/.source.inputs: FORCE
+	@$(STAMP) $@ $(sort $(wildcard rtl/*.sv rtl/sim/*.sv tb/*)) $(ECO_PATCH) $(FAST_PATCH)
+
+$(F)/src/.patched: $(F)/.source.inputs
+	rm -rf $(F)/src
+	mkdir -p $(F)/src
+	cp -r rtl tb $(F)/src/
+	patch -d $(F)/src -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	$(if $(FAST_PATCH),patch -d $(F)/src -p1 -s --no-backup-if-mismatch < $(FAST_PATCH))
+	touch $@
+
+$(F)/.1_synth.inputs: $(F)/src/.patched FORCE
+	@$(STAMP) $@ $(FAST_RTL) $(FAST_SYNTH_SCRIPT) constraints/rab_fast_func.sdc --text "$(TOOL_VERSIONS)"
+
+$(F)/1_synth.v: $(F)/.1_synth.inputs
+	@mkdir -p $(F)/logs
+	$(call synthesize_with,$(FAST_SYNTH_SCRIPT),constraints/rab_fast_func.sdc,$(FAST_RTL),$(F)) $(call log,1_synth,$(F))
+
+define fast_stage
+$(F)/.$(1).inputs: $(2) FORCE
+	@$$(STAMP) $$@ $(2) fast/$(1).tcl $(FAST_SDC) fast/rab_fast_pins.txt $(FAST_SEARCH) --text "$$(TOOL_VERSIONS)"
+endef
+$(eval $(call fast_stage,2_floorplan,$(F)/1_synth.v))
+$(eval $(call fast_stage,3_place,$(F)/2_floorplan.odb))
+$(eval $(call fast_stage,4_cts,$(F)/3_place.odb))
+$(eval $(call fast_stage,5_route,$(F)/4_cts.odb))
+$(eval $(call fast_stage,6_eco,$(F)/5_route.odb))
+$(eval $(call fast_stage,7_finish,$(F)/6_eco.odb))
+
+$(F)/%.odb: $(F)/.%.inputs
+	@mkdir -p $(F)/logs
+	$(call layout,fast/$*.tcl,,$(F)) $(call log,$*,$(F))
+
+$(F)/final.gds: $(F)/.7_finish.inputs
+	@mkdir -p $(F)/logs
+	$(call layout,fast/7_finish.tcl,,$(F)) $(call log,7_finish,$(F))
+
+$(F)/final_%.lib: $(F)/final.gds fast/7_views.tcl
+	$(call layout,fast/7_views.tcl,RAB_VIEW_CORNER=$*,$(F)) $(call log,7_views_$*,$(F))
+
+# Hand-off views of the grade, built into $(FAST_HANDOFF) and committed in handoff/fast/
+fast-handoff: $(TEXT_VIEWS:%=$(FAST_HANDOFF)/%) $(FAST_HANDOFF)/rab_gate_report.txt
+	cp $(F)/final.gds $(FAST_HANDOFF)/rab.gds
+	cp $(F)/final.odb $(FAST_HANDOFF)/rab.odb
+	cp $(F)/final.v $(FAST_HANDOFF)/rab.v
+	cp $(F)/final.spef $(FAST_HANDOFF)/rab.spef
+
+$(FAST_HANDOFF)/rab.lef: $(F)/final.gds scripts/handoff_view.py
+	@mkdir -p $(FAST_HANDOFF)
+	python3 scripts/handoff_view.py $(F)/final.lef $@
+
+$(FAST_HANDOFF)/rab_%.lib: $(F)/final_%.lib scripts/handoff_view.py
+	@mkdir -p $(FAST_HANDOFF)
+	python3 scripts/handoff_view.py $< $@
+
+$(FAST_HANDOFF)/rab_pin_order.txt: $(F)/final.gds scripts/handoff_view.py
+	@mkdir -p $(FAST_HANDOFF)
+	python3 scripts/handoff_view.py $(F)/pin_order.txt $@
+
+$(FAST_HANDOFF)/rab_%.sdc: $(F)/final.gds fast/handoff_sdc.tcl $(FAST_SDC)
+	@mkdir -p $(FAST_HANDOFF)
+	$(call layout,fast/handoff_sdc.tcl,RAB_MODE=$*,$(F)) $(call log,handoff_sdc_$*,$(F))
+
+$(FAST_HANDOFF)/rab_gate_report.txt: $(F)/reports/gate_report.txt
+	@mkdir -p $(FAST_HANDOFF)
+	cp $< $@
+
+fast-handoff-update: $(TEXT_VIEWS:%=$(FAST_HANDOFF)/%) $(FAST_HANDOFF)/rab_gate_report.txt
+	@mkdir -p handoff/fast
+	cp $^ handoff/fast/
+
+# The project's own checks on the grade's layout
+fast-checks: fast-floorplan-check fast-scan-shift fast-gate-report fast-xcheck fast-handoff-check fast-spares
+
+fast-gate-report: $(F)/reports/gate_report.txt
+
+$(F)/reports/gate_report.txt: $(F)/final.gds fast/gate_report.tcl scripts/gate_report.py scripts/check_clock_targets.py
+	$(call layout,fast/gate_report.tcl,RAB_MODE=func RAB_DB=$(F)/final.odb,$(F)) $(call log,gate_report_func,$(F))
+	$(call layout,fast/gate_report.tcl,RAB_MODE=shift RAB_DB=$(F)/final.odb,$(F)) $(call log,gate_report_shift,$(F))
+	echo "# Regional gates of the routed grade at SS in func, and the clock targets in func and shift" > $@.part
+	python3 scripts/gate_report.py --reports $(F)/reports >> $@.part || { cat $@.part; exit 1; }
+	python3 scripts/check_clock_targets.py --reports $(F)/reports >> $@.part || { cat $@.part; exit 1; }
+	cat $@.part
+	mv $@.part $@
+
+fast-handoff-check: $(FAST_HANDOFF)/rab_func.sdc $(FAST_HANDOFF)/rab_shift.sdc fast/handoff_sdc_check.tcl
+	$(call layout,fast/handoff_sdc_check.tcl,,$(F)) $(call log,handoff_check,$(F))
+	grep -E "^(func|shift) " $(F)/logs/handoff_check.log
+
+fast-floorplan-check: $(F)/final.gds
+	python3 scripts/check_floorplan.py --def $(F)/final.def --chains $(F)/scan_chains.txt
+
+fast-scan-shift: $(F)/final.gds
+	$(call scan_shift,$(F)/scan_shift,$(F)/final.v,$(F)/scan_chains.txt)
+
+fast-xcheck: $(F)/src/.patched
+	tools/xcheck/xcheck.sh build/xcheck_fast $(F)/src/rtl $(F)/src/tb
+
+fast-spares: $(F)/final.gds scripts/spare_report.py
+	python3 scripts/spare_report.py $(F)/final.def > $(F)/reports/spare_report.txt || { cat $(F)/reports/spare_report.txt; exit 1; }
+	cat $(F)/reports/spare_report.txt
+
+# CI of the grade: flow through placement, its early sign-off (finding G5), and the 1.0 placed-DEF hash (G4)
+$(F)/3_place.def: $(F)/3_place.odb
+
+fast-ci-flow: $(F)/3_place.def
+	$(call layout,flow/ci_check.tcl,RAB_MODE=func RAB_SDC=constraints/rab_fast_func.sdc,$(F)) $(call log,ci_check_func,$(F))
+	$(call layout,flow/ci_check.tcl,RAB_MODE=shift RAB_SDC=constraints/rab_fast_shift.sdc,$(F)) $(call log,ci_check_shift,$(F))
+
+fast-early: $(F)/3_place.def
+	signoff run $(FAST_CONFIG) -j $(THREADS) --early $(F)/3_place.def
+
+# The grade's footprint start: the routed 1.1 DEF as make rebuilds it, and the pins that the grade draws
+fast-start: $(F)/.start
+
+$(F)/.start: $(E)/final.gds fast/rab_fast_start.txt scripts/check_start.py scripts/pins_from_def.py fast/rab_fast_pins.txt
+	@mkdir -p $(F)
+	python3 scripts/check_start.py fast/rab_fast_start.txt --threads $(THREADS) --stamps '.1_synth.inputs' --stamps '.eco1.inputs'
+	python3 scripts/pins_from_def.py $(E)/final.def $(F)/start_pins.txt
+	diff fast/rab_fast_pins.txt $(F)/start_pins.txt
+	touch $@
+
+# The 1.0 placed DEF at eight threads, which an edit to a shared stage script would change (finding G4)
+place-hash: $(B)/3_place.odb
+	python3 scripts/check_start.py fast/rab_place_hash.txt --threads $(THREADS)
+
 # Sign-off
-# Release 1.1 is signed off: the 1.0 build, the ECO on it, its hand-off views, the ECO configuration and the
-# project's own checks. SIGNOFF_FLAGS takes --record for the run of record and --release for a release.
-signoff: finish eco-synth eco-layout handoff
+# Release 1.2 is signed off: 1.0 rebuilt to its hash, the 1.1 ECO on it rebuilt to its hash as the grade's
+# footprint start, then the grade from its RTL, its hand-off views, its configuration and the project's own
+# checks on its layout. SIGNOFF_FLAGS takes --record for the run of record and --release for a release.
+signoff: finish eco-synth eco-layout fast-start fast-layout fast-handoff
+	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) fast-checks
+
+# Release 1.1 on its own build: the 1.0 build, the ECO on it, its hand-off views, the ECO configuration and
+# the project's own checks
+signoff-1.1: finish eco-synth eco-layout handoff
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 

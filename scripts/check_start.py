@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare a rebuilt start database with its record: DEF hash, thread count and tool versions."""
+"""Compare a rebuilt database with its record: DEF hash, thread count and tool versions."""
 
 import argparse
 import hashlib
@@ -28,6 +28,8 @@ def main():
     parser.add_argument("record", type=pathlib.Path)
     parser.add_argument("--threads", required=True)
     parser.add_argument("--def-file", type=pathlib.Path, help="in place of the recorded path")
+    parser.add_argument("--stamps", action="append", default=None,
+                        help="stage stamps beside the DEF whose tool versions are compared (default: every one)")
     arguments = parser.parse_args()
 
     record = read_record(arguments.record)
@@ -44,7 +46,7 @@ def main():
         if digest != record["sha256"]:
             misses.append(f"{def_file} has SHA-256 {digest}, the start has {record['sha256']}")
 
-    stamps = sorted(def_file.parent.glob(".*.inputs"))
+    stamps = sorted(stamp for pattern in (arguments.stamps or [".*.inputs"]) for stamp in def_file.parent.glob(pattern))
     if not stamps:
         misses.append(f"no stage stamps beside {def_file}")
     for stamp in stamps:
@@ -55,7 +57,7 @@ def main():
     for miss in misses:
         print(f"check_start: {miss}")
     if misses:
-        print("check_start: the rebuilt database is not the start of the ECO")
+        print("check_start: the rebuilt database does not match its record")
         sys.exit(1)
     print(f"check_start: {def_file} matches the start (SHA-256 {record['sha256'][:16]}, {record['threads']} threads)")
 
