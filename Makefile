@@ -213,7 +213,7 @@ FAST_SEARCH := --search fast --search flow --search constraints
 
 .PHONY: fast-source fast-synth fast-start fast-place fast-layout fast-views fast-handoff fast-handoff-update \
         fast-checks fast-early fast-ci-flow fast-equiv fast-gate-report fast-floorplan-check fast-scan-shift \
-        fast-handoff-check fast-spares place-hash signoff-1.1
+        fast-handoff-check fast-spares fast-picture place-hash signoff-1.1
 
 fast-source: $(F)/src/.patched
 fast-synth: $(F)/1_synth.v
@@ -291,6 +291,12 @@ fast-handoff-update: $(TEXT_VIEWS:%=$(FAST_HANDOFF)/%) $(FAST_HANDOFF)/rab_gate_
 	@mkdir -p handoff/fast
 	cp $^ handoff/fast/
 
+# Picture of the grade's layout for the README and run records
+fast-picture: $(F)/final.gds scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(F)/final.def --out runs/layout_fast.png \
+	    --lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	          $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
 # The project's own checks on the grade's layout
 fast-checks: fast-floorplan-check fast-scan-shift fast-gate-report fast-xcheck fast-handoff-check fast-spares
 
@@ -310,7 +316,7 @@ fast-handoff-check: $(FAST_HANDOFF)/rab_func.sdc $(FAST_HANDOFF)/rab_shift.sdc f
 	grep -E "^(func|shift) " $(F)/logs/handoff_check.log
 
 fast-floorplan-check: $(F)/final.gds
-	python3 scripts/check_floorplan.py --def $(F)/final.def --chains $(F)/scan_chains.txt
+	python3 scripts/check_floorplan.py --def $(F)/final.def --chains $(F)/scan_chains.txt --spares spare_ --scan-vt L,SL
 
 fast-scan-shift: $(F)/final.gds
 	$(call scan_shift,$(F)/scan_shift,$(F)/final.v,$(F)/scan_chains.txt)

@@ -282,9 +282,11 @@ proc add_cluster {index x y} {
 # A slot cluster is set into the rows of its spot by hand and kept FIRM, because the
 # legalizer moved most of it out of the spot, to the rows beside the header pins and
 # to the channel mouth, 40 um away.
-proc place_in_spot {insts box} {
+proc place_in_spot {insts box tag} {
+  global tap_cell
   lassign $box x0 y0 x1 y1
   set queue $insts
+  set tap_master [[ord::get_db] findMaster $tap_cell]
   foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
       [[ord::get_db_block] getRows]] {
     set row_box [$row getBBox]
@@ -293,6 +295,14 @@ proc place_in_spot {insts box} {
     }
     set site [[$row getSite] getWidth]
     set x [expr {[$row_box xMin] + (($x0 - [$row_box xMin] + $site - 1) / $site) * $site}]
+
+    # The cap around the spot takes no fill, so each row of the spot, with spares or with fill, is a well of
+    # its own and gets a tap.
+    set tap [odb::dbInst_create [ord::get_db_block] $tap_master spare_tap_${tag}_[$row getName]]
+    $tap setOrient [$row getOrient]
+    $tap setLocation $x [$row_box yMin]
+    $tap setPlacementStatus FIRM
+    incr x [$tap_master getWidth]
     while {[llength $queue] > 0} {
       set inst [lindex $queue 0]
       set width [[$inst getMaster] getWidth]
@@ -319,7 +329,7 @@ foreach centre $centres {
   lassign $centre x y
   set insts [add_cluster $index $x $y]
   if {$index < $spot_count} {
-    place_in_spot $insts [lindex $spots $index]
+    place_in_spot $insts [lindex $spots $index] [format %02d $index]
   }
   lappend spares {*}$insts
   puts $report [format "%d %.2f %.2f %s" $index [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \

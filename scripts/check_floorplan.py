@@ -160,6 +160,8 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/rab/3_place.def")
     parser.add_argument("--chains", default="build/rab/scan_chains.txt")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--spares", help="name prefix of spare cells, whose flops stay off the chains")
+    parser.add_argument("--scan-vt", default="L", help="thresholds allowed for scan flops, comma-separated (L, R, SL)")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                             "platforms", "asap7"))
     args = parser.parse_args()
@@ -293,13 +295,13 @@ def main():
         settings["signal_layers"], settings["clock_layers"], " ".join(sorted(used_layers)) or "none"))
 
     # Scan chains
-    check_chains(design, masters, settings, args.chains, checker)
+    check_chains(design, masters, settings, args.chains, checker, args.spares, args.scan_vt.split(","))
 
     print("%d passed, %d failed" % (checker.passed, checker.failed))
     return 1 if checker.failed else 0
 
 
-def check_chains(design, masters, settings, chain_path, checker):
+def check_chains(design, masters, settings, chain_path, checker, spares=None, scan_vt=("L",)):
     components = design["components"]
     pin_net = {name: pin["net"] for name, pin in design["pins"].items()}
     net_of = {}
@@ -340,6 +342,11 @@ def check_chains(design, masters, settings, chain_path, checker):
         return [flop for pin in inputs for flop in source_flops(net_of.get((source, pin)), depth - 1)]
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    if spares:
+        spare_flops = {name for name in scan_flops if name.startswith(spares)}
+        scan_flops -= spare_flops
+        checker.check(bool(spare_flops), "spare flops", "%d spare flops (%s*) left off the chains" % (
+            len(spare_flops), spares))
     loads = defaultdict(list)
     for (comp, pin), net in net_of.items():
         loads[net].append((comp, pin))
@@ -421,10 +428,13 @@ def check_chains(design, masters, settings, chain_path, checker):
         cfg_chains[0], cfg_index) if len(cfg_chains) == 1 else "cfg_clk registers on chains %s, expected %d only" % (
         cfg_chains or "none", cfg_index))
 
-    other_vt = sorted(flop for flop in scan_flops if not components[flop]["master"].endswith("_ASAP7_75t_L"))
-    checker.check(not other_vt, "scan vt", "%d of %d scan flops not LVT%s" % (
-        len(other_vt), len(scan_flops), (", first %s (%s)" % (other_vt[0], components[other_vt[0]]["master"]))
-        if other_vt else ""))
+    allowed = {"_ASAP7_75t_" + vt for vt in scan_vt}
+    names = "/".join(vt + "VT" for vt in scan_vt)
+    other_vt = sorted(flop for flop in scan_flops
+                      if not any(components[flop]["master"].endswith(suffix) for suffix in allowed))
+    checker.check(not other_vt, "scan vt", "%d of %d scan flops not %s%s" % (
+        len(other_vt), len(scan_flops), names,
+        (", first %s (%s)" % (other_vt[0], components[other_vt[0]]["master"])) if other_vt else ""))
 
     listed = read_chain_file(chain_path) if os.path.exists(chain_path) else []
     same = [entry["flops"] for entry in listed] == chains

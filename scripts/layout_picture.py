@@ -22,6 +22,7 @@ UNITS = [
     ("g_bank[3]", "bank 3", 0xA0CBE8),
 ]
 OTHER = 0xC4C4C4
+SPARE = 0xE41A1C
 CLOCK_CELLS = 0x3C3C3C
 ROWS = 0xF0F0F0
 MACRO = 0xDCE3EA
@@ -249,6 +250,8 @@ def assign_units(design, masters, clock_cells):
             continue
         if name in clock_cells:
             units[name] = "clock"
+        elif name.startswith("spare_"):
+            units[name] = "spare"
         elif top_unit(name):
             units[name] = top_unit(name)
         else:
@@ -376,6 +379,7 @@ def main():
     unit_layers = {prefix: picture.layer(colour) for prefix, _, colour in UNITS}
     unit_layers["other"] = picture.layer(OTHER)
     unit_layers["clock"] = picture.layer(CLOCK_CELLS)
+    unit_layers["spare"] = picture.layer(SPARE)
     macro_layer = picture.layer(MACRO, MACRO_EDGE, 2)
     backdrop_layer = picture.layer(WHITE)
     halo_layer = picture.layer(WHITE)
@@ -453,24 +457,27 @@ def main():
     entries = [(unit_layers[prefix], swatch, name) for prefix, name, _ in UNITS[:6]]
     entries += [(unit_layers["other"], swatch, "other logic"), (unit_layers["clock"], swatch, "clock tree")]
     entries += [(unit_layers[prefix], swatch, name) for prefix, name, _ in UNITS[6:]]
+    if "spare" in cell_units.values():
+        entries += [(unit_layers["spare"], swatch, "spare cells")]
     entries += [(trunk_layer, db.DBox(0, -0.7, 5.0, 0.7), "clock trunk"),
                 (mark_layer, db.DPolygon.ellipse(db.DBox(0.5, -2.0, 4.5, 2.0), 24), "regional gate"),
                 (pin_layers[PIN_GROUPS[-1][2]], db.DBox(2.0, -2.5, 3.0, 2.5), "test pins"),
                 (ink, db.DBox(0, -2.4, 30.0, -1.6), "30 um")]
-    widths = [max(picture.width(name, TEXT) for _, _, name in entries[start:start + 4]) + 12.0
-              for start in range(0, len(entries), 4)]
+    per_column = 4 if len(entries) <= 15 else 6
+    widths = [max(picture.width(name, TEXT) for _, _, name in entries[start:start + per_column]) + 12.0
+              for start in range(0, len(entries), per_column)]
     x0 = die.center().x - sum(widths) / 2
     top = die.bottom - PIN_STUB - 21.0
     for position, (layer, shape, name) in enumerate(entries):
-        x = x0 + sum(widths[:position // 4])
-        y = top - (position % 4) * 8.0
+        x = x0 + sum(widths[:position // per_column])
+        y = top - (position % per_column) * 8.0
         picture.add(layer, shape.moved(x, y))
         if layer == ink:
             picture.text(ink, name, x + 15.0, y + 1.5, TEXT, "centre")
         else:
             picture.text(ink, name, x + 7.0, y, TEXT)
 
-    bottom = top - 3 * 8.0 - 6.0
+    bottom = top - (per_column - 1) * 8.0 - 6.0
     window = db.DBox(die.left - MARGIN, bottom, die.right + MARGIN, die.top + 6.0)
     picture.save(args.out, window, args.width)
 
