@@ -406,3 +406,80 @@ change was made, together with one item left from the release of 1.0 (L1).
      - The README keeps a release list with each release's version, commit,
        run of record, start DEF hash and change.
      - README
+
+Review of the speed grade's plan (release 1.2)
+----------------------------------------------
+
+Release 1.2 implements the 1.1 RTL afresh with ``core_clk`` at 842 ps, in
+the slot of 1.1. Its plan was reviewed before the grade was built, hunting
+failures in ordinary operation, at limits and mode changes, and against the
+budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan moved the list of open items to ``tb/pending`` and removed
+       ``signoff/pending``, where the requirements keep every miss.
+     - serious
+     - The project keeps ``signoff/pending``, for every configuration, and
+       writes no ``tb/pending``. The lock holds ``tb/pending`` with the one
+       row ``*`` and is copied without it, since sign-off refuses two lists.
+     - The lock check of each of the three configurations in CI
+   * - G2
+     - At 842 ps the bank gate enables were expected to miss by about
+       50 ps. Clock scheduling cannot recover that: skew leaves 18 ps, and
+       shift adds the ``scan_clk`` port buffer to every sink, so the latest
+       functional sink must stay near 333 ps for shift to keep 350 ps.
+     - serious
+     - Scheduling is bounded by that latest sink as well as by skew, and
+       each bank may get its own copy of the grant and direct-write bank
+       bits beside its gate. Neither was needed: synthesized and placed for
+       842 ps, the enable cones met with 74.0 ps at the least (83.3 ps for
+       a bank gate), with the tree of 1.0 unscheduled, its latest
+       functional sink at 307.9 ps and shift at 324.7 ps (run r15).
+     - The routed gate report at 842 ps in both modes
+       (``make fast-gate-report``, committed as
+       ``handoff/fast/rab_gate_report.txt``)
+   * - G3
+     - A timing change that reads the expected sequence or the bitmap a
+       cycle earlier must forward the writes of the skipped cycle. Without
+       that forward, a second cell of an unsynchronized source one cycle
+       behind the first resynchronizes the source and overwrites the first
+       cell's slot, and the bench alone might not reach the case.
+     - serious
+     - Such a change goes into the pipeline model first, and each
+       counterexample becomes bench vectors before the RTL is written. No
+       timing patch was needed (run r15), so ``fast/rab_fast.patch`` does
+       not exist and the grade's RTL is the 1.1 RTL.
+     - ``make model`` on the unchanged pipeline; the locked bench on the
+       grade's RTL in CI
+   * - G4
+     - Grade settings put into the shared scripts would change the rebuilt
+       1.0 DEF, stop the start check of the 1.1 ECO, and leave the grade's
+       frozen check without a start.
+     - serious
+     - Every grade setting lives in the grade's own files (``fast/``,
+       ``tools/synth_fast.tcl``, ``constraints/rab_fast_*.sdc``) or make
+       variables, and no 1.0 or 1.1 stage script was changed. The placed
+       DEF of 1.0 at eight threads has a recorded hash
+       (``fast/rab_place_hash.txt``), and the routed 1.1 DEF too
+       (``fast/rab_fast_start.txt``). Both checks were seen to stop on a
+       changed DEF and at another thread count.
+     - ``make place-hash`` in CI; ``make eco-start`` and
+       ``make fast-start`` in every ``make signoff``
+   * - G5
+     - CI never ran the grade's constraints, so an SDC copied with the
+       941 ps clock would have placed and passed CI and shown only in the
+       release run.
+     - minor
+     - CI runs the early sign-off of the grade's placed database, which
+       compares its SDC with the locked 842 ps. With the functional SDC's
+       period set back to 941 ps in a scratch copy, that run failed.
+     - ``make fast-early`` in CI

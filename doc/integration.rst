@@ -7,8 +7,8 @@ grid. This note lists what chip integration receives and what it must
 provide. The behaviour at the ports is in the interface specification.
 
 Figures in this note come from the release run of release 1.1 (run r14),
-the sign-off run of record named in the README, unless a line names another
-source.
+and those of the speed grade from its release run (run r17), the sign-off
+runs of record named in the README, unless a line names another source.
 
 Release 1.1
 -----------
@@ -51,6 +51,57 @@ the core reset synchronizer's output, which the patch also reads, so that
 net has one load more (71 ps from clock to output at SS). The least enable slack of any gate is still
 51.1 ps (``g_bank[2]``). The power moved with the testbench's workload run,
 which now reads ``OUTSTANDING`` during the measurement.
+
+Release 1.2: the 1.1875 GHz speed grade
+---------------------------------------
+
+Release 1.2 is the same block for a chip bin whose ``core_clk`` runs at
+1.1875 GHz (842 ps). It has the function and register map of 1.1 and the
+same footprint: its LEF is pin for pin that of 1.1 (all 731 pin entries,
+the supplies included, read the same line for line), and so is its pin
+order file, so a floorplan made for 1.1 takes the grade unchanged. Inside,
+it is a layout of its own, with other cells, placement, clock tree and
+obstructions, so it needs its own GDS, netlist, SPEF and timing views, which
+``make fast-handoff`` builds into ``build/rab_fast/handoff``. The text views
+are committed in ``handoff/fast/`` beside those of 1.1.
+
+The port budgets keep their picoseconds at the faster clock (ingress 380,
+XOFF 470, egress 425, credit 470, register port 2.5 ns), counted from the
+mean clock arrival at the registers as before. ``cfg_clk`` and ``scan_clk``
+are unchanged. The register port handshake is bounded by one core period,
+842 ps, in the grade's constraints.
+
+These figures differ from 1.1 (run r17 for the grade, r14 for 1.1):
+
+=================================  ================  ================
+Figure                             Release 1.1       Release 1.2
+=================================  ================  ================
+``core_clk`` period                941 ps            842 ps
+setup slack, SS                    +28.7 ps          +43.4 ps
+hold slack, FF                     +9.9 ps           +7.8 ps
+insertion, func and shift          316.2, 332.6 ps   307.9, 324.7 ps
+skew, both modes                   61.7 ps           49.8 ps
+least gate enable slack            51.1 ps           74.0 ps
+placed cells                       52,502            51,878
+spare cells                        none              564 in 47 clusters
+cell area without macros           7,448 um2         7,412 um2
+SLVT share of cells                2.3%              7.5%
+static IR drop, worst rail         0.59%             0.62%
+power on the spray workload, TT    58.4 mW           61.5 mW
+=================================  ================  ================
+
+The power rises by 3.1 mW (5%), less than the clock rate (12%). The cells'
+share follows the clock: the clock tree takes 0.5 mW more (4.4 mW), the
+registers 0.9 mW (9.9 mW) and the logic 0.5 mW (7.0 mW), 8 to 13% each,
+while leakage rises by 0.04 mW with the larger SLVT share. The SRAM macros,
+two thirds of the total, rise by only 1.2 mW (3%, to 40.1 mW). The workload
+is the same number of cycles, so its energy falls from 449 to 432 nJ. The
+parts for 1.1 come from a power-only sign-off run on the rebuilt 1.1 layout,
+whose total was the recorded 58.4 mW.
+
+The spare cells are for metal-only changes of later releases. Each is named
+``spare_*``, with its inputs tied and its output open, and
+``runs/r16_spare_cells.rst`` lists their clusters.
 
 Hand-off views
 --------------

@@ -162,3 +162,36 @@ from that run's log.
      - 7,448
      - 52,502
      - r13, r14
+   * - speed grade at 842 ps, first layout, no spares
+     - a6e8440 without the spare stage
+     - sign-off timing group
+     - +16.2 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - r15
+   * - speed grade with spares
+     - a6e8440
+     - sign-off (LVS failed: untapped spare spots)
+     - +24.1 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - not kept
+     - 0
+     - 7,480
+     - 52,721
+     - r15, r16
+   * - speed grade, spare spots tapped
+     - 8582245
+     - sign-off, all but the record
+     - +43.4 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 169
+     - 0
+     - 7,412
+     - 51,878
+     - r15, r16
