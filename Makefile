@@ -331,9 +331,9 @@ fast-spares: $(F)/final.gds scripts/spare_report.py
 # CI of the grade: flow through placement, its early sign-off (finding G5), and the 1.0 placed-DEF hash (G4)
 $(F)/3_place.def: $(F)/3_place.odb
 
-fast-ci-flow: $(F)/3_place.def
-	$(call layout,flow/ci_check.tcl,RAB_MODE=func RAB_SDC=constraints/rab_fast_func.sdc,$(F)) $(call log,ci_check_func,$(F))
-	$(call layout,flow/ci_check.tcl,RAB_MODE=shift RAB_SDC=constraints/rab_fast_shift.sdc,$(F)) $(call log,ci_check_shift,$(F))
+fast-ci-flow: $(F)/3_place.def fast/ci_check.tcl $(FAST_SDC)
+	$(call layout,fast/ci_check.tcl,RAB_MODE=func,$(F)) $(call log,ci_check_func,$(F))
+	$(call layout,fast/ci_check.tcl,RAB_MODE=shift,$(F)) $(call log,ci_check_shift,$(F))
 
 fast-early: $(F)/3_place.def
 	signoff run $(FAST_CONFIG) -j $(THREADS) --early $(F)/3_place.def

@@ -103,6 +103,36 @@ out, two inverters into a NAND2::
    data_7        OR2   = INV + INV + NAND2                spare_38_invx1_1 15.0, spare_38_invx1_0 15.3, spare_32_nand2x1_0 15.0
    within 20 um: yes, all 41 spares
 
+Timing and clock
+----------------
+
+The spares and the spot taps changed the placement, and with it the worst
+paths. By endpoint class, at SS in the flow's extraction, the layout without
+spares (run r15) against the release build:
+
+==============================  =====================  =====================
+Endpoint class                  no spares              spares, spots tapped
+==============================  =====================  =====================
+``u_state.occupancy``           +15.8 ps               +48.4 ps
+``u_regs.counter_increment``    +16.6 ps               +26.5 ps
+bank registers                  +31.0 ps               +69.5 ps
+``u_state.expected``            +35.7 ps               +69.0 ps
+``eg_valid`` (output budget)    +38.5 ps               over 80 ps
+``u_ingress.lookup_span``       +43.3 ps               +47.9 ps
+``u_state.valid_bitmap``        +49.4 ps               +61.1 ps
+endpoints under 60 ps           266                    16
+SLVT share of cells             5.0%                   7.5%
+==============================  =====================  =====================
+
+The clock tree was built by the same script on each placement, without
+scheduling: insertion 320.2 and 336.8 ps without spares, 307.9 and 324.7 ps
+in the release build (func and shift), skew 56.9 and 49.8 ps. Run r15 gives
+the gate figures of each layout.
+
+.. image:: layout_fast.png
+   :width: 480
+   :alt: Routed layout of the speed grade with the spare clusters in red: on the grid, over the register block and in the channel slots
+
 Timing did not suffer: setup +15.8 and hold +8.7 ps in the flow's
 extraction without spares, +15.2 and +9.9 ps with them, and +26.5 and
 +7.0 ps with the spots tapped (the release build, +43.4 and +7.8 ps at
