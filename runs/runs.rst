@@ -195,3 +195,14 @@ from that run's log.
      - 7,412
      - 51,878
      - r15, r16
+   * - release 1.2, clean checkout
+     - d2bac48
+     - SIGNOFF PASS, release bars
+     - +43.4 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 169
+     - 0
+     - 7,412
+     - 51,878
+     - r15, r16, r17

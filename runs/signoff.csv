@@ -37,3 +37,22 @@ rab_eco1,setup_slack_ns,0.028659
 rab_eco1,synth_cells,43440
 rab_eco1,timed_endpoints,38522
 rab_eco1,wire_length_um,682940
+rab_fast,bench_cut_through_cycles,9
+rab_fast,bench_cut_through_sustained_cycles,30
+rab_fast,bench_cycles,8311
+rab_fast,bench_egress_permille,983
+rab_fast,bench_workload_end_ns,5134
+rab_fast,bench_workload_start_ns,1766
+rab_fast,cell_area_um2,7412.38
+rab_fast,core_area_um2,26037.8
+rab_fast,die_area_um2,37505.8
+rab_fast,excepted_endpoints,712
+rab_fast,exceptions,14
+rab_fast,hold_slack_ns,0.007774
+rab_fast,max_delays_ns,0.842
+rab_fast,period_ns,0.842
+rab_fast,power_mw,61.489
+rab_fast,setup_slack_ns,0.043386
+rab_fast,synth_cells,43955
+rab_fast,timed_endpoints,38522
+rab_fast,wire_length_um,673763
