@@ -13,7 +13,8 @@ implementation plan.
 Ports
 -----
 
-All core ports are timed on ``core_clk`` (941 ps). The register port is timed on
+All core ports are timed on ``core_clk`` (941 ps, or 842 ps in the 1.1875 GHz
+grade of releases 1.2 and 1.3). The register port is timed on
 ``cfg_clk`` (5 ns), which is asynchronous to ``core_clk``. Ingress pins are on
 the west edge, in the cell synchronizer's order rising from south to north
 (``ig_valid``, ``ig_hdr[0]`` to ``ig_hdr[31]``, ``ig_data[0]`` to
@@ -24,7 +25,7 @@ on the south edge.
 =================  ===  =====  =========  ====================================================
 Port               Dir  Width  Clock      Function
 =================  ===  =====  =========  ====================================================
-``core_clk``       in   1                 core clock, 1.0625 GHz
+``core_clk``       in   1                 core clock, 1.0625 GHz (1.1875 GHz in the grade)
 ``cfg_clk``        in   1                 register port clock, 200 MHz
 ``scan_clk``       in   1                 scan shift clock, 100 MHz
 ``core_rst_n``     in   1                 core reset, active low, asynchronous assertion
@@ -305,6 +306,19 @@ neither domain in reset, ``reg_ack`` rises within 12 ``cfg_clk`` cycles of
 ``reg_req`` and falls within 12 of its fall. A write takes effect in the core
 before ``reg_ack`` rises. ``reg_rdata`` is 0 while ``reg_ack`` is low.
 
+Revision
+~~~~~~~~
+
+``REVISION`` at 0x006 tells software which release of the block it runs on.
+It is read-only and reads 0x00010103 in release 1.3: bits [7:0] hold the
+minor release (3), bits [15:8] the major release (1), bit 16 is set for the
+1.1875 GHz speed grade, and bits [31:17] read 0. The value is a constant of the
+layout: it is the same in every cycle and after every reset, and a write to
+``REVISION`` is ignored and acknowledged. Releases 1.0, 1.1 and 1.2 have no
+register at 0x006 and read 0 there, as at any unused address, so a read of 0
+means a release before 1.3, unless the read was acknowledged across a core
+reset (see resets). The integration notes say how software uses it.
+
 Registers
 ~~~~~~~~~
 
@@ -321,6 +335,7 @@ Address  Name                      Mode  Reset       Bits
 0x003    ``HEAD_TIMEOUT``          RW    0           [7:0] head timeout in ticks of 16 cycles, 0 disables
 0x004    ``SETTLE_TIME``           RW    32          [7:0] settling time in ticks of 16 cycles, 0 disables
 0x005    ``OUTSTANDING``           RO    0           [7:0] outstanding egress cells (see outstanding count), from release 1.1
+0x006    ``REVISION``              RO    0x00010103  [7:0] minor release, [15:8] major release, [16] 1.1875 GHz grade (see revision), from release 1.3
 0x008    ``PRIORITY_LO``           RW    0           [2s+1:2s] priority of source s, for s = 0 to 15
 0x009    ``PRIORITY_HI``           RW    0           [2s-31:2s-32] priority of source s, for s = 16 to 31
 0x010    ``ACCEPT_COUNT``          RC    0           [31:0] accepted cells
@@ -335,7 +350,7 @@ Address  Name                      Mode  Reset       Bits
 Priority 3 is the highest. RC counters count up and wrap at 2\ :sup:`32`;
 a write of any value clears the counter. When a write clears a counter in the
 same cycle as an event of that counter, the clear wins and that event is not
-counted. Writes to RO registers are ignored.
+counted. Writes to RO registers are ignored and acknowledged.
 
 Resets
 ------
@@ -366,7 +381,11 @@ registers have taken their reset values, and is then acknowledged. Its
 ``reg_ack`` rises at most 16 ``cfg_clk`` cycles after the core leaves reset.
 A core reset that is asserted within 3 ``cfg_clk`` cycles after an access was
 performed in the core can clear that access's effect although it is still
-acknowledged; the order of that access and the reset is free.
+acknowledged; the order of that access and the reset is free. That
+acknowledge is the one exception to the rule above: it can rise while the
+core is in reset, at most 3 ``cfg_clk`` cycles after ``core_rst_n`` falls,
+and a read so acknowledged returns either the register's value or 0. Every
+other read returns the register's value.
 
 A register port reset alone leaves traffic running. While ``cfg_rst_n`` is low
 ``reg_ack`` is low and requests are ignored. A request that was up when
@@ -399,7 +418,7 @@ a credit and a grant                          both count, and the outstanding co
 a credit and no cell outstanding              the credit is ignored
 a core reset and a register transfer          the access is performed once the core has left reset, and an
                                               access performed within 3 ``cfg_clk`` cycles before the reset
-                                              may be lost although acknowledged
+                                              may be lost although acknowledged (a read then returns 0)
 a register port reset and a transfer          the access may or may not have been performed
 ============================================  ==============================================================
 
