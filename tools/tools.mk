@@ -26,3 +26,7 @@ scan_shift = tools/scan_shift.sh $(1) $(2) $(3)
 
 # Equivalence of a layout netlist with the RTL
 equivalence = tools/equiv.sh $(1) $(2) $(3) $(THREADS) $(4)
+
+# Wiring faults (opens, dead ends, rings, overlaps) of a routed database, listed into a log
+wiring_check = RAB_BUILD=$(1) RAB_THREADS=$(THREADS) RAB_WIRING_DB=$(2) \
+               laypnr -exit -no_splash -threads $(THREADS) tools/layout/wiring_check.tcl
