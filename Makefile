@@ -352,11 +352,170 @@ $(F)/.start: $(E)/final.gds fast/rab_fast_start.txt scripts/check_start.py scrip
 place-hash: $(B)/3_place.odb
 	python3 scripts/check_start.py fast/rab_place_hash.txt --threads $(THREADS)
 
+# Release 1.3: the REVISION register as a metal-only change on the base layers of the grade
+# The patch in eco/ goes onto a copy after the 1.1 patch, and the copy is synthesized by the grade's script for the
+# equivalence reference only. The change itself is written cell by cell on named spares of the grade's routed
+# database, which is checked against its record first. Only wires and vias on M1 to M4 change.
+M1 := build/rab_metal1
+M1_PATCH := eco/rab_metal1.patch
+M1_RTL := $(RTL:%=$(M1)/src/%)
+M1_CONFIG := signoff/rab_metal1.toml
+M1_HANDOFF := $(M1)/handoff
+M1_SCRIPTS := eco/metal1/start_slack.tcl eco/metal1/metal1_edit.tcl eco/metal1/metal1_route.tcl eco/metal1/metal1_finish.tcl \
+              eco/metal1/prune_def.py eco/metal1/splice_branches.py
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: metal1-source metal1-synth metal1-start metal1-layout metal1-handoff metal1-handoff-update metal1-checks \
+        metal1-gate-report metal1-floorplan-check metal1-scan-shift metal1-xcheck metal1-handoff-check \
+        metal1-spares metal1-picture metal1-wiring metal1-change signoff-1.2
+
+metal1-source: $(M1)/src/.patched
+metal1-synth: $(M1)/1_synth.v
+metal1-start: $(M1)/.start
+metal1-layout: $(M1)/final.gds $(VIEW_CORNERS:%=$(M1)/final_%.lib)
+
+$(M1)/.source.inputs: FORCE
+	@$(STAMP) $@ $(sort $(wildcard rtl/*.sv rtl/sim/*.sv tb/*)) $(ECO_PATCH) $(M1_PATCH)
+
+$(M1)/src/.patched: $(M1)/.source.inputs
+	rm -rf $(M1)/src
+	mkdir -p $(M1)/src
+	cp -r rtl tb $(M1)/src/
+	patch -d $(M1)/src -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(M1)/src -p1 -s --no-backup-if-mismatch < $(M1_PATCH)
+	touch $@
+
+$(M1)/.1_synth.inputs: $(M1)/src/.patched FORCE
+	@$(STAMP) $@ $(M1_RTL) $(FAST_SYNTH_SCRIPT) constraints/rab_fast_func.sdc --text "$(TOOL_VERSIONS)"
+
+$(M1)/1_synth.v: $(M1)/.1_synth.inputs
+	@mkdir -p $(M1)/logs
+	$(call synthesize_with,$(FAST_SYNTH_SCRIPT),constraints/rab_fast_func.sdc,$(M1_RTL),$(M1)) $(call log,1_synth,$(M1))
+
+# The start: the grade's routed DEF as make rebuilds it at eight threads
+$(M1)/.start: $(F)/final.gds eco/metal1/rab_metal1_start.txt scripts/check_start.py
+	@mkdir -p $(M1)
+	python3 scripts/check_start.py eco/metal1/rab_metal1_start.txt --threads $(THREADS) --stamps '.[1-7]_*.inputs'
+	touch $@
+
+# Read the start's slack, edit the spares' connections, trim the cut and tie nets, route the new nets and branches with every other wire
+# held, splice, finish
+$(M1)/.metal1.inputs: $(M1)/.start FORCE
+	@$(STAMP) $@ $(F)/final.odb $(F)/final.def $(F)/pin_order.txt $(F)/scan_chains.txt $(M1_SCRIPTS) \
+	    $(FAST_SDC) $(FAST_SEARCH) --text "$(TOOL_VERSIONS)"
+
+$(M1)/final.gds: $(M1)/.metal1.inputs
+	@mkdir -p $(M1)/logs $(M1)/reports
+	cp $(F)/pin_order.txt $(F)/scan_chains.txt $(M1)/
+	$(call layout,eco/metal1/start_slack.tcl,RAB_METAL_START=$(F),$(M1)) $(call log,start_slack,$(M1))
+	$(call layout,eco/metal1/metal1_edit.tcl,RAB_METAL_START=$(F),$(M1)) $(call log,metal1_edit,$(M1))
+	cd $(M1) && python3 $(CURDIR)/eco/metal1/prune_def.py metal1_edit.def metal1_nets.txt metal1_pins.txt \
+	    metal1_pruned.def --report reports/metal1_pruned.txt --lef $(TECH_LEF) --cuts metal1_cuts.txt
+	$(call layout,eco/metal1/metal1_route.tcl,,$(M1)) $(call log,metal1_route,$(M1))
+	cd $(M1) && python3 $(CURDIR)/eco/metal1/splice_branches.py metal1_pruned.def metal1_route.def metal1_nets.txt \
+	    metal1_branches.txt metal1_spliced.def
+	$(call layout,eco/metal1/metal1_finish.tcl,,$(M1)) $(call log,metal1_finish,$(M1))
+
+$(M1)/final_%.lib: $(M1)/final.gds fast/7_views.tcl
+	$(call layout,fast/7_views.tcl,RAB_VIEW_CORNER=$*,$(M1)) $(call log,7_views_$*,$(M1))
+
+# Hand-off views of release 1.3, built into $(M1_HANDOFF) and committed in handoff/metal1/
+metal1-handoff: $(TEXT_VIEWS:%=$(M1_HANDOFF)/%) $(M1_HANDOFF)/rab_gate_report.txt
+	cp $(M1)/final.gds $(M1_HANDOFF)/rab.gds
+	cp $(M1)/final.odb $(M1_HANDOFF)/rab.odb
+	cp $(M1)/final.v $(M1_HANDOFF)/rab.v
+	cp $(M1)/final.spef $(M1_HANDOFF)/rab.spef
+
+$(M1_HANDOFF)/rab.lef: $(M1)/final.gds scripts/handoff_view.py
+	@mkdir -p $(M1_HANDOFF)
+	python3 scripts/handoff_view.py $(M1)/final.lef $@
+
+$(M1_HANDOFF)/rab_%.lib: $(M1)/final_%.lib scripts/handoff_view.py
+	@mkdir -p $(M1_HANDOFF)
+	python3 scripts/handoff_view.py $< $@
+
+$(M1_HANDOFF)/rab_pin_order.txt: $(M1)/final.gds scripts/handoff_view.py
+	@mkdir -p $(M1_HANDOFF)
+	python3 scripts/handoff_view.py $(M1)/pin_order.txt $@
+
+$(M1_HANDOFF)/rab_%.sdc: $(M1)/final.gds fast/handoff_sdc.tcl $(FAST_SDC)
+	@mkdir -p $(M1_HANDOFF)
+	$(call layout,fast/handoff_sdc.tcl,RAB_MODE=$*,$(M1)) $(call log,handoff_sdc_$*,$(M1))
+
+$(M1_HANDOFF)/rab_gate_report.txt: $(M1)/reports/gate_report.txt
+	@mkdir -p $(M1_HANDOFF)
+	cp $< $@
+
+metal1-handoff-update: $(TEXT_VIEWS:%=$(M1_HANDOFF)/%) $(M1_HANDOFF)/rab_gate_report.txt
+	@mkdir -p handoff/metal1
+	cp $^ handoff/metal1/
+
+# Picture of the patched layout with the spares that the change took
+metal1-picture: $(M1)/final.gds scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(M1)/final.def --out runs/layout_metal1.png \
+	    --taken $(M1)/reports/metal1_spares.txt \
+	    --lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	          $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+# The project's own checks on the patched layout
+metal1-checks: metal1-floorplan-check metal1-scan-shift metal1-gate-report metal1-xcheck metal1-handoff-check metal1-spares \
+               metal1-change
+
+metal1-gate-report: $(M1)/reports/gate_report.txt
+
+$(M1)/reports/gate_report.txt: $(M1)/final.gds fast/gate_report.tcl scripts/gate_report.py scripts/check_clock_targets.py
+	$(call layout,fast/gate_report.tcl,RAB_MODE=func RAB_DB=$(M1)/final.odb,$(M1)) $(call log,gate_report_func,$(M1))
+	$(call layout,fast/gate_report.tcl,RAB_MODE=shift RAB_DB=$(M1)/final.odb,$(M1)) $(call log,gate_report_shift,$(M1))
+	echo "# Regional gates of release 1.3 at SS in func, and the clock targets in func and shift" > $@.part
+	python3 scripts/gate_report.py --reports $(M1)/reports >> $@.part || { cat $@.part; exit 1; }
+	python3 scripts/check_clock_targets.py --reports $(M1)/reports >> $@.part || { cat $@.part; exit 1; }
+	cat $@.part
+	mv $@.part $@
+
+metal1-handoff-check: $(M1_HANDOFF)/rab_func.sdc $(M1_HANDOFF)/rab_shift.sdc fast/handoff_sdc_check.tcl
+	$(call layout,fast/handoff_sdc_check.tcl,,$(M1)) $(call log,handoff_check,$(M1))
+	grep -E "^(func|shift) " $(M1)/logs/handoff_check.log
+
+metal1-floorplan-check: $(M1)/final.gds
+	python3 scripts/check_floorplan.py --def $(M1)/final.def --chains $(M1)/scan_chains.txt --spares spare_ --scan-vt L,SL
+
+metal1-scan-shift: $(M1)/final.gds
+	$(call scan_shift,$(M1)/scan_shift,$(M1)/final.v,$(M1)/scan_chains.txt)
+
+metal1-xcheck: $(M1)/src/.patched
+	tools/xcheck/xcheck.sh build/xcheck_metal1 $(M1)/src/rtl $(M1)/src/tb
+
+# What the change drew: each changed net's layers, the masks, and the paths inside the sign-off DRC sample. It fails
+# if a net outside the change or a mask above M4 differs, and needs a sign-off run's DRC folder.
+M1_DRC ?= build/signoff/rab_metal1/drc
+
+metal1-change: $(M1)/final.gds eco/metal1/change_report.py
+	python3 eco/metal1/change_report.py $(F)/final.def $(M1)/final.def $(M1)/metal1_nets.txt --drc $(M1_DRC) \
+	    > $(M1)/reports/metal1_change.txt || { cat $(M1)/reports/metal1_change.txt; exit 1; }
+	tail -12 $(M1)/reports/metal1_change.txt
+
+# Wiring faults of the start and of the patched layout, for the run record
+metal1-wiring: $(M1)/final.gds tools/layout/wiring_check.tcl
+	$(call wiring_check,$(M1),$(F)/final.odb) > $(M1)/logs/wiring_start.log 2>&1 || { tail -20 $(M1)/logs/wiring_start.log; exit 1; }
+	$(call wiring_check,$(M1),$(M1)/final.odb) > $(M1)/logs/wiring_final.log 2>&1 || { tail -20 $(M1)/logs/wiring_final.log; exit 1; }
+	grep -h "^wiring:" $(M1)/logs/wiring_start.log $(M1)/logs/wiring_final.log
+
+metal1-spares: $(M1)/final.gds scripts/spare_report.py
+	python3 scripts/spare_report.py $(M1)/final.def --taken $(M1)/reports/metal1_spares.txt > $(M1)/reports/spare_report.txt || { cat $(M1)/reports/spare_report.txt; exit 1; }
+	cat $(M1)/reports/spare_report.txt
+
 # Sign-off
-# Release 1.2 is signed off: 1.0 rebuilt to its hash, the 1.1 ECO on it rebuilt to its hash as the grade's
-# footprint start, then the grade from its RTL, its hand-off views, its configuration and the project's own
-# checks on its layout. SIGNOFF_FLAGS takes --record for the run of record and --release for a release.
-signoff: finish eco-synth eco-layout fast-start fast-layout fast-handoff
+# Release 1.3 is signed off: 1.0 rebuilt to its hash, the 1.1 ECO on it rebuilt to its hash, the grade rebuilt
+# from the 1.1 RTL to its hash, then the metal-only change on the grade, its hand-off views, its configuration and
+# the project's own checks on its layout. SIGNOFF_FLAGS takes --record for the run of record and --release for a
+# release.
+signoff: finish eco-synth eco-layout fast-start fast-layout metal1-synth metal1-start metal1-layout metal1-handoff
+	signoff run $(M1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) metal1-checks
+
+# Release 1.2 on its own build: 1.0, the 1.1 ECO on it, the grade, its hand-off views, its configuration and the
+# project's own checks on its layout
+signoff-1.2: finish eco-synth eco-layout fast-start fast-layout fast-handoff
 	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) fast-checks
 

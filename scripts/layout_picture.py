@@ -2,6 +2,7 @@
 """Floorplan picture of the routed block: macros, placement by unit, clock trunk and pins."""
 
 import argparse
+import pathlib
 import sys
 from collections import Counter, defaultdict
 
@@ -23,6 +24,7 @@ UNITS = [
 ]
 OTHER = 0xC4C4C4
 SPARE = 0xE41A1C
+TAKEN = 0x1F78B4
 CLOCK_CELLS = 0x3C3C3C
 ROWS = 0xF0F0F0
 MACRO = 0xDCE3EA
@@ -355,6 +357,7 @@ def main():
     parser.add_argument("--clock", default="core_clk", help="clock pin that feeds the trunk")
     parser.add_argument("--width", type=int, default=1100, help="picture width in pixels")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--taken", help="report whose second column names the spare cells that a change took")
     args = parser.parse_args()
 
     masters, sites = read_lefs(args.lef)
@@ -385,6 +388,7 @@ def main():
     halo_layer = picture.layer(WHITE)
     trunk_layer = picture.layer(TRUNK)
     mark_layer = picture.layer(WHITE, INK, 2)
+    taken_layer = picture.layer(TAKEN, INK, 1)
     pin_layers = {colour: picture.layer(colour) for _, _, colour in PIN_GROUPS}
     ink = picture.layer(INK)
 
@@ -426,6 +430,19 @@ def main():
             (x + reach, y - reach, "left"), (x - reach, y - reach, "right"))]
         picture.label(ink, label, spots, TEXT, backdrop_layer)
 
+    # Spares that a change took, each as a dot over its cell
+    taken = []
+    if args.taken:
+        for line in pathlib.Path(args.taken).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                name = line.split()[1]
+                if name not in components:
+                    sys.exit(f"layout_picture: no cell {name} in the DEF")
+                taken.append(name)
+    for name in taken:
+        centre = instance_box(masters, *components[name]).center()
+        picture.add(taken_layer, db.DPolygon.ellipse(db.DBox(centre, centre).enlarged(1.2, 1.2), 16))
+
     # Pins on the die edge
     grouped = defaultdict(list)
     for name, point in design["pins"].items():
@@ -459,6 +476,8 @@ def main():
     entries += [(unit_layers[prefix], swatch, name) for prefix, name, _ in UNITS[6:]]
     if "spare" in cell_units.values():
         entries += [(unit_layers["spare"], swatch, "spare cells")]
+    if taken:
+        entries += [(taken_layer, db.DPolygon.ellipse(db.DBox(1.3, -1.2, 3.7, 1.2), 16), "spares taken")]
     entries += [(trunk_layer, db.DBox(0, -0.7, 5.0, 0.7), "clock trunk"),
                 (mark_layer, db.DPolygon.ellipse(db.DBox(0.5, -2.0, 4.5, 2.0), 24), "regional gate"),
                 (pin_layers[PIN_GROUPS[-1][2]], db.DBox(2.0, -2.5, 3.0, 2.5), "test pins"),

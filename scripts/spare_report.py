@@ -121,6 +121,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append",
                         help="LEF for cell sizes (default: the ASAP7 cell and SRAM LEFs of the platform)")
+    parser.add_argument("--taken", help="report of a metal-only change whose second column names the spares it took")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -152,10 +153,23 @@ def main():
         spread = max(distance(cell[2], centre) for cell in members)
         print(f"{index:>7} {centre[0]:>8.2f} {centre[1]:>8.2f} {len(members):>5} {spread:>9.2f}")
     spares = [cell for members in clusters.values() for cell in members]
+    if args.taken:
+        with open(args.taken) as report:
+            taken_names = {line.split()[1] for line in report if line.strip() and not line.startswith("#")}
+        unknown = taken_names - {cell[0] for cell in spares}
+        if unknown:
+            fail(f"taken spares not in the DEF: {', '.join(sorted(unknown))}")
+        taken_kinds = defaultdict(int)
+        for cell in spares:
+            if cell[0] in taken_names:
+                taken_kinds[spare_kind(cell[1])] += 1
+        spares = [cell for cell in spares if cell[0] not in taken_names]
+        print(f"\ntaken by a change: {len(taken_names)} (" +
+              ", ".join(f"{kind} {count}" for kind, count in sorted(taken_kinds.items())) + "); the rest is free")
     kinds = defaultdict(int)
     for cell in spares:
         kinds[spare_kind(cell[1])] += 1
-    print(f"\nspares: {len(spares)} in {len(clusters)} clusters, {100 * len(spares) / len(placed):.2f}% "
+    print(f"\n{'free spares' if args.taken else 'spares'}: {len(spares)} in {len(clusters)} clusters, {100 * len(spares) / len(placed):.2f}% "
           f"of {len(placed)} placed cells (without tap and fill cells)")
     print("by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
 
@@ -214,8 +228,12 @@ def main():
         misses.append(f"spares are {share:.2f}% of placed cells, outside {SHARE[0]} to {SHARE[1]}%")
     if far:
         misses.append(f"{len(far)} standard cells lie farther than {REACH:.0f} um from a cluster")
-    if beyond:
+    # After a change has taken spares, the 1.1 change is a measure of what is left, not a target of the base
+    if beyond and not args.taken:
         misses.append(f"{beyond} spares of the 1.1 change lie farther than {ECO_RADIUS:.0f} um")
+    elif beyond:
+        print(f"spare_report: on the free spares, {beyond} spares of the 1.1 change would lie farther than "
+              f"{ECO_RADIUS:.0f} um (not a target after a change)")
     for miss in misses:
         print(f"spare_report: {miss}")
     print(f"spare_report: {'fail' if misses else 'pass'}")
