@@ -224,15 +224,20 @@ dict for {name kind} $net_kind {
 }
 close $report
 
-# Spares taken, with their distance to the pins that they drive and read
+# Spares taken, with their distance to the loads that they drive and to the drivers of what they read
+proc centre_distance {inst other dbu} {
+  set box [$inst getBBox]
+  set other_box [$other getBBox]
+  return [expr {(abs(([$other_box xMin] + [$other_box xMax] - [$box xMin] - [$box xMax]) / 2.0) \
+      + abs(([$other_box yMin] + [$other_box yMax] - [$box yMin] - [$box yMax]) / 2.0)) / $dbu}]
+}
 set report [open $build/reports/metal1_spares.txt w]
-puts $report "# function spare cell x_um y_um farthest_pin_um"
+puts $report "# function spare cell x_um y_um loads_um drivers_um (Manhattan, centre to centre, farthest)"
 foreach {name spare_name inputs} $patch {
   set spare [find_inst $spare_name]
   set box [$spare getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set far 0.0
+  set loads 0.0
+  set drivers 0.0
   foreach iterm [$spare getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match spare_net_* [$net getName]]} {
@@ -242,14 +247,16 @@ foreach {name spare_name inputs} $patch {
       if {[$other getInst] eq $spare} {
         continue
       }
-      set other_box [[$other getInst] getBBox]
-      set distance [expr {(abs(([$other_box xMin] + [$other_box xMax]) / 2.0 - $x) \
-          + abs(([$other_box yMin] + [$other_box yMax]) / 2.0 - $y)) / $dbu}]
-      set far [expr {max($far, $distance)}]
+      set distance [centre_distance $spare [$other getInst] $dbu]
+      if {[$iterm isOutputSignal]} {
+        set loads [expr {max($loads, $distance)}]
+      } elseif {[$other isOutputSignal]} {
+        set drivers [expr {max($drivers, $distance)}]
+      }
     }
   }
-  puts $report [format "%-10s %-20s %-20s %7.3f %7.3f %6.1f" $name $spare_name [[$spare getMaster] getName] \
-      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $far]
+  puts $report [format "%-10s %-20s %-20s %7.3f %7.3f %6.1f %6.1f" $name $spare_name [[$spare getMaster] getName] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $loads $drivers]
 }
 close $report
 

@@ -1,6 +1,6 @@
 # Release 1.3, route: new nets and branches on M2 to M4, with every start wire held
 #
-# This scratch session reads the trimmed DEF. Every routed net is held as a special net
+# This scratch session reads the trimmed DEF (prune_def.py). Every routed net is held as a special net
 # whose shapes are special wires, so the router neither moves nor reroutes it. A start
 # net that gains a pin is routed as a branch: a scratch net joins the new pin to a pin
 # made of the start wire's M2 to M4 pieces nearest to it. Only the branches and the

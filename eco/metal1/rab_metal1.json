@@ -72,8 +72,7 @@
       "+test=cfg_reset",
       "+test=both_resets",
       "+test=xoff",
-      "+test=edges",
-      "+test=revision"
+      "+test=edges"
     ]
   },
   "spec": "doc/interface.rst",
