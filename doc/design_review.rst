@@ -483,3 +483,87 @@ budgets.
        compares its SDC with the locked 842 ps. With the functional SDC's
        period set back to 941 ps in a scratch copy, that run failed.
      - ``make fast-early`` in CI
+
+Review of the metal-only change's plan (release 1.3)
+----------------------------------------------------
+
+Release 1.3 adds the read-only ``REVISION`` register on the grade's spare
+cells, with every cell, its place and its Vt, the clock tree, the pins and
+every mask above M4 as taped out for 1.2. Its plan was reviewed before the
+change was made, hunting failures in ordinary operation, at limits and
+against the budgets. The figures below are from the release run (r18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan took the change from the difference of two netlists. A
+       new synthesis renames every gate, so the only difference that can
+       be found is the fan-in of the four changed ``read_data`` bits: the
+       whole read multiplexer, about 400 gates against about 470 spare
+       logic cells on the die.
+     - serious
+     - The patch is written cell by cell in ``eco/metal1/metal1_edit.tcl``:
+       a 17-cell decode of word 0x006 from the held address, write,
+       acknowledge, request and reset register outputs, and one AND2 into
+       a slow input of the last gate of each of bits 0, 1, 8 and 16, 21
+       named spares in all. The resynthesized patched RTL is only the
+       reference of the equivalence check.
+     - Sign-off ``equiv`` and ``rtl`` on the patched layout, and
+       ``frozen`` (0 cells added, removed, resized or moved)
+   * - M2
+     - The plan budgeted the decode path, which has room, and not the
+       existing multiplexer into the four bits, which gains a gate with no
+       sizing to fall back on.
+     - serious
+     - The start's SS slack into the four bits and at each input of their
+       last gates, and at each tapped register output, is read before the
+       edit (``eco/metal1/start_slack.tcl``). Each AND2 went on the slower
+       input of the last gate (169.6, 171.2, 192.5 and 189.4 ps at the
+       start, against 120.5, 121.4, 159.4 and 143.8 ps at the D pins).
+       After the change the bits keep 98.8, 95.2, 104.5 and 114.1 ps at
+       SS in the flow's timing, and sign-off's worst setup slack is
+       unchanged at +43.4 ps.
+     - The start's slack report in the run record; sign-off ``slack``
+   * - M3
+     - Rerouting a touched net on M1 to M4 would change the held masks
+       where it had wire on M5 or M6, and would slow the existing paths.
+     - serious
+     - A net that gains a pin keeps all its wire and gets a branch, routed
+       in a scratch session on M2 to M4 from a pin made of its own nearest
+       straight piece, with every other wire held. A cut net is cut only
+       after its last piece above M4. Every new path lies on M1 to M4, and
+       ``eco/metal1/change_report.py`` lists each net's layers and stops if
+       a mask above M4 or a net outside the change differs.
+     - Sign-off ``frozen`` (M5 to M7 and V4 to V6 unchanged,
+       ``nets_rerouted`` 47, the nets of the change)
+   * - M4
+     - The grade marks every spare and its tie nets dont_touch, so the
+       first reconnection would stop.
+     - minor
+     - The edit lifts the protection from the 21 chosen spares and the six
+       tie nets they leave, and from nothing else.
+     - The edit stage; the spare report on the patched layout
+   * - M5
+     - A tie net that loses a pin keeps wire on the moved input, which now
+       belongs to a signal, and the two nets short.
+     - minor
+     - ``eco/metal1/prune_def.py`` trims each of the six tie nets to what
+       still joins its remaining pins, and each is counted among the
+       rerouted nets.
+     - Sign-off ``lvs`` and ``routing`` on the patched layout
+   * - M6
+     - Sign-off's DRC runs on 79 of 391 windows, so it may miss the
+       change.
+     - minor
+     - The run record names the 10 um squares that the change's wiring
+       reaches, how many of its paths the sampled windows hold, and the
+       router's own rule check over the change's area.
+     - The run record; the sample itself is the sign-off command's and is
+       not changed

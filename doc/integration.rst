@@ -103,6 +103,42 @@ The spare cells are for metal-only changes of later releases. Each is named
 ``spare_*``, with its inputs tied and its output open, and
 ``runs/r16_spare_cells.rst`` lists their clusters.
 
+Release 1.3: the REVISION register
+----------------------------------
+
+Release 1.3 is the grade of 1.2 with a read-only ``REVISION`` register at
+word address 0x006, made as a metal-only change on the grade's spare cells.
+It reads 0x00010103: bits [7:0] give the minor release (3), bits [15:8] the
+major release (1), and bit 16 is set for the 1.1875 GHz grade. Releases 1.0,
+1.1 and 1.2 have nothing at 0x006 and read 0 there, as at any unused
+address. Software should read ``REVISION`` once after reset:
+
+- 0 means a release before 1.3. ``ID`` (0x52414231) is the same in all of
+  them, so such a driver must not rely on ``OUTSTANDING``, which reads 0 on
+  1.0 as well as on an idle 1.1.
+- Any other value gives the release in its two low bytes and the grade in
+  bit 16, so a driver can check for the features it needs. A write to
+  ``REVISION`` is ignored and acknowledged, and the value is the same after
+  every reset.
+
+Only the masks of M1 to M4 and V1 to V3 are new: seven masks. Every cell,
+its place and Vt, the fill and taps, the clock tree and every wire and via
+on M5 to M7 are those of 1.2 (sign-off ``frozen``, run r18). The LEF is pin
+for pin that of 1.2 (the same 731 pins with the same shapes, and the same
+obstructions); only the place of the supply pins in the file differs. The
+pin order file is the same line for line, so a floorplan made for 1.2 takes
+1.3 unchanged. The netlist, SPEF and timing views are new, because 47 nets
+changed, and ``make metal1-handoff`` builds them into
+``build/rab_metal1/handoff``; the text views are committed in
+``handoff/metal1/``.
+
+These figures of 1.3 differ from 1.2 by less than the rounding, since no
+cell changed and the new logic sits off the critical paths (run r18): setup
+slack +43.4 ps, hold +7.8 ps, insertion 307.9 and 324.7 ps, skew 49.8 ps,
+least gate enable slack 74.0 ps, IR drop 0.62%, power 61.5 mW on the spray
+workload. 21 of the 564 spares are now in use, and the other 543 stay free
+for later changes.
+
 Hand-off views
 --------------
 

@@ -402,3 +402,80 @@ kept free in each channel slot, so that every standard cell is within
 21.3 um of a cluster (run r16). Each row of a spot starts with a tap cell,
 since the slot's cap around it takes no fill. The 1.1 change would have taken 41 of them,
 all within 20 um of the read-data register.
+
+Release 1.3: a metal-only change on the grade
+---------------------------------------------
+
+Release 1.3 adds the read-only ``REVISION`` register at word 0x006, which
+reads 0x00010103 (minor release 3, major release 1, bit 16 for the
+1.1875 GHz grade), so that chip software can tell the releases apart. It is
+the block's first metal-only change: the base layers of 1.2 (every cell, its
+place and Vt, taps and fill) and every mask above M4 are reused as taped
+out, and the new logic is built from the grade's spare cells. The read goes
+through the existing decode, read multiplexer and ``read_data`` register,
+so no register is added.
+
+The RTL and testbench change is ``eco/rab_metal1.patch``, applied to a copy
+after ``eco/rab_eco1.patch``. The change's scripts and records are in
+``eco/metal1/``:
+
+=================================  =============================================================
+File                               Content
+=================================  =============================================================
+``rab_metal1_start.txt``           hash of the grade's routed DEF at eight threads, the start
+``start_slack.tcl``                the start's SS slack into the four bits, their last gates
+                                   and the tapped register outputs, read before the edit
+``metal1_edit.tcl``                the patch, spare by spare, on the start database
+``prune_def.py``                   trims the cut nets and the tie nets that lose inputs
+``metal1_route.tcl``               routes the new nets and the branches on M2 to M4 in a
+                                   scratch session with every other wire held
+``splice_branches.py``             puts the new nets and branches into the trimmed DEF
+``metal1_finish.tcl``              rule check over the change, database, netlist, SPEF, timing
+                                   and GDS
+``change_report.py``               each changed net's layers, the masks, and the DRC windows
+                                   that hold the change
+=================================  =============================================================
+
+The patch
+~~~~~~~~~
+
+No tool computes a functional patch, and the fan-in of the four changed bits
+is the whole read multiplexer, so the patch is written cell by cell. The
+select of word 0x006 is the AND of 16 register outputs. Every register here
+has QN only, so each output net carries the complement of its register, and
+the decode folds the inversions into NAND2 and NOR2 pairs:
+
+- address bits 4 to 7 (two NAND2 and a NOR2), 8 and 9 (two inverters and an
+  OA21 as OR2), 10 and 11 (an AO21 as AND2), all in the cluster beside the
+  address register;
+- address bits 0 and 3 with write and acknowledge (two NAND2 and a NOR2),
+  bits 1 and 2 with the core reset (a NOR2 and an AO21), in the cluster
+  beside the request synchronizer;
+- the two halves and the request (two NAND2 and two NOR2) and the final
+  NAND2, which gives ``select_n``.
+
+``select_n`` then drives one AO21, used as AND2, on a slow input of the last
+gate of each of bits 0, 1, 8 and 16. While word 0x006 is read in the access
+cycle, that input falls and the bit's D pin rises. The scan flops among the
+spares are not used, so the clock tree keeps its sinks.
+
+Timing and routing
+~~~~~~~~~~~~~~~~~~
+
+The decode runs from the held address under the one-period bound of the
+register handshake and has several hundred picoseconds to spare. The path
+at risk is the existing multiplexer into the four bits, which gains a gate
+with no sizing to fall back on (review item M2), so each AND2 went on the
+input of the last gate that had the most slack at the start, 169.6 to
+192.5 ps, and the four bits keep 95 ps or more after the change.
+
+A start net that gains a pin keeps its wire and gets a branch: in a scratch
+session, every other net is held as special wiring, the net's new pins
+join a scratch net, and its own nearest straight piece on M2 to M4 becomes
+that net's pin, so the router lands on the wire where it passes. New nets
+and branches are routed on M2 to M4 only, and only they are spliced back.
+A cut net keeps its wire from the driver to the piece nearest to its AND2,
+which lies after its last piece above M4, and the six tie nets keep what
+still joins their remaining pins. So the change draws on at most seven
+masks, M1 to M4 and V1 to V3 (the vias' metal included), and sign-off's
+``frozen`` check holds M5 to M7 and V4 to V6.

@@ -6,7 +6,9 @@ slow corner in the functional mode, from the flow's own timing unless the
 row says sign-off. Overflow is the global route's overflow in tracks after
 placement, area is the cell area without macros, placed cells count every
 placed instance but fill and taps, and DRC is the router's count after
-detailed routing.
+detailed routing. The record of run r18, the metal-only change of release
+1.3, is ``eco/metal1/r18_release_1_3.rst``, beside the change's scripts; that
+change has no global route of its own, so its overflow is not given.
 
 The logs of the runs at commits 88af2c6 and 014faa0 were not kept. Their
 overflow, and the area and cell count of 88af2c6, come from rebuilding each
@@ -206,3 +208,25 @@ from that run's log.
      - 7,412
      - 51,878
      - r15, r16, r17
+   * - release 1.3, metal-only change, working build
+     - 6a395a8
+     - sign-off, all but the bench of the patch
+     - +43.4 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - none
+     - 0
+     - 7,412
+     - 51,878
+     - r18
+   * - release 1.3, clean checkout
+     - f3108bf
+     - SIGNOFF PASS, release bars
+     - +43.4 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - none
+     - 0
+     - 7,412
+     - 51,878
+     - r18

@@ -56,3 +56,22 @@ rab_fast,setup_slack_ns,0.043386
 rab_fast,synth_cells,43955
 rab_fast,timed_endpoints,38522
 rab_fast,wire_length_um,673763
+rab_metal1,bench_cut_through_cycles,9
+rab_metal1,bench_cut_through_sustained_cycles,30
+rab_metal1,bench_cycles,8311
+rab_metal1,bench_egress_permille,983
+rab_metal1,bench_workload_end_ns,5134
+rab_metal1,bench_workload_start_ns,1766
+rab_metal1,cell_area_um2,7412.38
+rab_metal1,core_area_um2,26037.8
+rab_metal1,die_area_um2,37505.8
+rab_metal1,excepted_endpoints,712
+rab_metal1,exceptions,14
+rab_metal1,hold_slack_ns,0.007799
+rab_metal1,max_delays_ns,0.842
+rab_metal1,period_ns,0.842
+rab_metal1,power_mw,61.4896
+rab_metal1,setup_slack_ns,0.043387
+rab_metal1,synth_cells,44247
+rab_metal1,timed_endpoints,38522
+rab_metal1,wire_length_um,674096
