@@ -563,7 +563,9 @@ against the budgets. The figures below are from the release run (r18).
        change.
      - minor
      - The run record names the 10 um squares that the change's wiring
-       reaches, how many of its paths the sampled windows hold, and the
-       router's own rule check over the change's area.
+       reaches, how many of its paths the sampled windows hold (39 of 710
+       in the release run, 354 with two more draws of the DRC alone, all
+       clean), and the router's own rule check over the change's whole
+       area (0 violations).
      - The run record; the sample itself is the sign-off command's and is
        not changed

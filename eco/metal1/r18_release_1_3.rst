@@ -151,7 +151,14 @@ draw as release 1.2. The change's 710 wiring paths fall in 10 squares of
 10 um; the sampled windows held 39 of them, all in window 41 (x 50 to 70 um,
 y 10 to 20 um). The other 671 paths, in the squares from x 60 to 110 um and
 y 0 to 30 um, were checked only by the router's rule check. The sample is
-the sign-off command's and was not changed.
+the sign-off command's and was not changed. For a review, two more draws of
+the sign-off DRC alone ran on the release build (``signoff run
+signoff/rab_metal1.toml --only drc --seed 2`` and ``--seed 3``, each with an
+``--out`` of its own). Both passed with no violation and held 242 and 225
+of the change's paths; with the release run's draw, 354 of the 710 paths
+lay inside a checked window. The 144 paths at x 90 to 100 um, y 0 to
+10 um and the 12 beyond them, around cluster 41, were in none of the three
+draws.
 
 The layout tool's wiring check (``make metal1-wiring``) finds 0 faults in
 the start and 36 on the changed nets: 23 overlaps where a branch runs along
@@ -200,7 +207,8 @@ of the bench on the layout's netlist read REVISION through the spares.
 Not run or not judged
 ---------------------
 
-- The DRC sample holds 39 of the change's 710 paths (above).
+- The release run's DRC sample holds 39 of the change's 710 paths, and three
+  draws together 354 (above).
 - The scratch route's 2 violations are counted above and not in sign-off.
 - The bench checks the register port's rule for a read acknowledged across
   a core reset from the pins only; whether the access was performed in the
