@@ -260,6 +260,21 @@ foreach {name spare_name inputs} $patch {
 }
 close $report
 
+# Every instance and net that stays protected, for the finish, which reads the layout from DEF
+set report [open $build/metal1_protected.txt w]
+puts $report "# kind name: instances and nets that keep their dont-touch"
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $report "instance [$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $report "net [$net getName]"
+  }
+}
+close $report
+
 write_db $build/metal1_edit.odb
 write_def $build/metal1_edit.def
 puts "metal1: [llength $taken] spares taken, [dict size $net_kind] nets changed"

@@ -16,6 +16,27 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 check_placement
 
+# Protection against edits
+# DEF carries no dont-touch, so the finish gives it back to every instance and net that
+# kept it in the edit: all spares but the 21 taken, and all their tie nets but the six
+# that the taken spares left.
+set protected_insts 0
+set protected_nets 0
+foreach line [split [string trim [read [set file [open $build/metal1_protected.txt]]]] \n] {
+  if {[string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line kind name
+  set object [expr {$kind eq "instance" ? [$block findInst $name] : [$block findNet $name]}]
+  if {$object eq "NULL"} {
+    error "metal1 finish: no $kind $name to protect"
+  }
+  $object setDoNotTouch 1
+  incr protected_[expr {$kind eq "instance" ? "insts" : "nets"}]
+}
+close $file
+puts "metal1 finish: $protected_insts instances and $protected_nets nets keep their dont-touch"
+
 # Names and ports, as in the finish of the flow
 source flow/port_buffers.tcl
 set clashes {}
