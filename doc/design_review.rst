@@ -548,8 +548,13 @@ against the budgets. The figures below are from the release run (r18).
        first reconnection would stop.
      - minor
      - The edit lifts the protection from the 21 chosen spares and the six
-       tie nets they leave, and from nothing else.
-     - The edit stage; the spare report on the patched layout
+       tie nets they leave, and from nothing else. The finish reads the
+       layout from DEF, which carries no dont-touch, so it sets the
+       protection again on every instance and net that the edit left
+       protected (543 spares and 19 other cells, 88 tie nets); the first
+       release run's database had lost it.
+     - The edit and finish stages (the finish prints its count); the spare
+       report on the patched layout
    * - M5
      - A tie net that loses a pin keeps wire on the moved input, which now
        belongs to a signal, and the two nets short.

@@ -1,42 +1,42 @@
 Run r18: sign-off excerpts of release 1.3
 =========================================
 
-Excerpts of the release run of release 1.3 (commit f3108bf, clean
+Excerpts of the release run of release 1.3 (commit c380513, clean
 checkout, eight threads). The run record, with the spares, nets, masks and
 DRC windows, is ``eco/metal1/r18_release_1_3.rst``.
 
 ``make THREADS=8 signoff SIGNOFF_FLAGS=--record``, the sign-off lines::
 
    PASS  lock         3 of 3 items passed, 2 s
-   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  rebuilt      8 of 8 items passed, 3 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 54 s
-   PASS  size         2 of 2 items passed, 84 s
-   PASS  structure    6 of 6 items passed, 91 s
-   PASS  design       14 of 14 items passed, 101 s
-   PASS  grid         7 of 7 items passed, 102 s
-   PASS  frozen       12 of 12 items passed, 212 s
-   PASS  equiv        6 of 6 items passed, 241 s
-   PASS  parasitics   3 of 3 items passed, 248 s
-   PASS  electrical   13 of 13 items passed, 250 s
-   PASS  slack        39 of 39 items passed, 256 s
-   PASS  corners      11 of 11 items passed, 261 s
-   PASS  lvs          7 of 7 items passed, 338 s
-   PASS  crossings    5 of 5 items passed, 426 s
-   PASS  coverage     3 of 3 items passed, 477 s
-   PASS  macros       11 of 11 items passed, 681 s
-   PASS  bench        17 of 17 items passed, 691 s
-   PASS  rtl          7 of 7 items passed, 776 s
-   PASS  power        5 of 5 items passed, 810 s
-   PASS  routing      5 of 5 items passed, 960 s
-   PASS  gatesim      24 of 24 items passed, 1124 s
-   PASS  drc          3 of 3 items passed, 1168 s
-   PASS  ir           2 of 2 items passed, 1191 s
-   PASS  clocks       13 of 13 items passed, 1258 s
-   PASS  exceptions   3 of 3 items passed, 1258 s
-   PASS  constrained  19 of 19 items passed, 1258 s
-   PASS  sdc          22 of 22 items passed, 1258 s
-   PASS  mutants      2 of 2 items passed, 1268 s
+   PASS  size         2 of 2 items passed, 73 s
+   PASS  structure    6 of 6 items passed, 84 s
+   PASS  design       14 of 14 items passed, 129 s
+   PASS  grid         7 of 7 items passed, 165 s
+   PASS  frozen       12 of 12 items passed, 209 s
+   PASS  crossings    5 of 5 items passed, 217 s
+   PASS  equiv        6 of 6 items passed, 237 s
+   PASS  parasitics   3 of 3 items passed, 242 s
+   PASS  electrical   13 of 13 items passed, 243 s
+   PASS  slack        39 of 39 items passed, 250 s
+   PASS  corners      11 of 11 items passed, 252 s
+   PASS  placement    4 of 4 items passed, 287 s
+   PASS  lvs          7 of 7 items passed, 333 s
+   PASS  routing      5 of 5 items passed, 792 s
+   PASS  coverage     3 of 3 items passed, 882 s
+   PASS  bench        17 of 17 items passed, 923 s
+   PASS  macros       11 of 11 items passed, 946 s
+   PASS  power        5 of 5 items passed, 952 s
+   PASS  rtl          7 of 7 items passed, 974 s
+   PASS  gatesim      24 of 24 items passed, 1066 s
+   PASS  ir           2 of 2 items passed, 1111 s
+   PASS  constrained  19 of 19 items passed, 1128 s
+   PASS  exceptions   3 of 3 items passed, 1128 s
+   PASS  clocks       13 of 13 items passed, 1128 s
+   PASS  sdc          22 of 22 items passed, 1129 s
+   PASS  drc          3 of 3 items passed, 1247 s
+   PASS  mutants      2 of 2 items passed, 1326 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        4 of 4 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run

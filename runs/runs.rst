@@ -219,8 +219,19 @@ from that run's log.
      - 7,412
      - 51,878
      - r18
-   * - release 1.3, clean checkout
+   * - release 1.3, clean checkout, spares unprotected in the database
      - f3108bf
+     - SIGNOFF PASS, release bars
+     - +43.4 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - none
+     - 0
+     - 7,412
+     - 51,878
+     - r18
+   * - release 1.3, clean checkout
+     - c380513
      - SIGNOFF PASS, release bars
      - +43.4 (sign-off)
      - 0

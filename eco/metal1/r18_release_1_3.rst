@@ -10,12 +10,12 @@ release run; ``runs/r18_signoff_excerpts.rst`` has excerpts of its
 sign-off reports.
 
 The run of record was ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` in a
-clean checkout of commit f3108bf with an empty ``build/``. It rebuilt
+clean checkout of commit c380513 with an empty ``build/``. It rebuilt
 release 1.0 (routed DEF ``7d5a379f...``), the 1.1 ECO on it (``ecfec368...``)
 and the grade (``6eb21917...``, which ``make metal1-start`` compared with
 ``eco/metal1/rab_metal1_start.txt``: hash, eight threads, tool versions),
 applied the change and gave ``SIGNOFF PASS rab_metal1: 30 passed; not
-applicable: antenna, levels, faults, record`` in 28 minutes, writing the 19
+applicable: antenna, levels, faults, record`` in 30 minutes, writing the 19
 ``rab_metal1`` figures of ``runs/signoff.csv``. The project's own checks on
 the patched layout passed in the same run: floorplan and scan 18 of 18, the
 scan shift through the 16 chains, the gate report 13 of 13 and the clock
@@ -24,11 +24,19 @@ constraints at SS, TT and FF in both modes, the spare report and the change
 report. The routed DEF of 1.3 has SHA-256
 ``4835f2397e5cfd600c1d5261dcdc7b38e7ffcbfc2f1044d27a36560a99b656e4``, the
 same in the working build. ``signoff run signoff/rab_metal1.toml -j 8
---release`` then ran on that build in 23 minutes and gave ``SIGNOFF PASS
+--release`` then ran on that build in 22 minutes and gave ``SIGNOFF PASS
 rab_metal1: 31 passed; not applicable: antenna, levels, faults``, the record
 check comparing 21 figures with the ``runs/signoff.csv`` that the first run
-wrote. CI (``bash .ci/run``) passed in a fresh clone of f3108bf with an
-empty environment and HOME, 12 steps of 12 in 38 minutes at four threads.
+wrote. CI (``bash .ci/run``) passed in a fresh clone of c380513 with an
+empty environment and HOME, 12 steps of 12, at four threads.
+
+An earlier run of record on commit f3108bf passed the same way (the same
+DEF, figures and ``runs/signoff.csv``), and so did CI on it. Its database,
+though, had lost the dont-touch of every spare, because the finish reads the
+layout from DEF, which carries none. Commit c380513 has the edit list the
+instances and nets that keep their protection and the finish set it again
+(562 instances, 543 of them spares, and 88 tie nets), and the run of record
+was redone on it.
 
 The start's slack
 -----------------
