@@ -160,7 +160,8 @@ draw as release 1.2. The change's 710 wiring paths fall in 10 squares of
 y 10 to 20 um). The other 671 paths, in the squares from x 60 to 110 um and
 y 0 to 30 um, were checked only by the router's rule check. The sample is
 the sign-off command's and was not changed. For a review, two more draws of
-the sign-off DRC alone ran on the release build (``signoff run
+the sign-off DRC alone ran on the build of the run on f3108bf, whose DEF and
+GDS are those of the run of record (``signoff run
 signoff/rab_metal1.toml --only drc --seed 2`` and ``--seed 3``, each with an
 ``--out`` of its own). Both passed with no violation and held 242 and 225
 of the change's paths; with the release run's draw, 354 of the 710 paths
