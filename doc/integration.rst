@@ -121,6 +121,11 @@ address. Software should read ``REVISION`` once after reset:
   ``REVISION`` is ignored and acknowledged, and the value is the same after
   every reset.
 
+A read that a core reset overtakes can be acknowledged with 0 (see resets
+in the interface specification), so the driver should read ``REVISION``
+once the block has left reset and no core reset can start, or read it again
+after a 0 before it takes the block for a release before 1.3.
+
 Only the masks of M1 to M4 and V1 to V3 are new: seven masks. Every cell,
 its place and Vt, the fill and taps, the clock tree and every wire and via
 on M5 to M7 are those of 1.2 (sign-off ``frozen``, run r18). The LEF is pin
