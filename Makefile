@@ -504,12 +504,179 @@ metal1-spares: $(M1)/final.gds scripts/spare_report.py
 	python3 scripts/spare_report.py $(M1)/final.def --taken $(M1)/reports/metal1_spares.txt > $(M1)/reports/spare_report.txt || { cat $(M1)/reports/spare_report.txt; exit 1; }
 	cat $(M1)/reports/spare_report.txt
 
+# Release 1.4: the register port's crossing made safe across resets, as a metal-only fix on release 1.3
+# The patch goes onto a copy after the 1.1 and 1.3 patches, and the copy is synthesized by the grade's script for
+# the equivalence reference only. The fix is written pin by pin on the routed database of 1.3, which is checked
+# against its record first. Only wires and vias on M1 to M4 change.
+M2 := build/rab_metal2
+M2_PATCH := eco/rab_metal2.patch
+M2_RTL := $(RTL:%=$(M2)/src/%)
+M2_CONFIG := signoff/rab_metal2.toml
+M2_HANDOFF := $(M2)/handoff
+M2_SCRIPTS := eco/metal2/cones.tcl eco/metal2/fix_map.tcl eco/metal2/start_slack.tcl eco/metal2/metal2_edit.tcl \
+              eco/metal2/prune_def.py eco/metal1/prune_def.py eco/metal2/metal2_route.tcl \
+              eco/metal1/splice_branches.py eco/metal2/metal2_finish.tcl
+
+.PHONY: metal2-source metal2-synth metal2-start metal2-layout metal2-handoff metal2-handoff-update metal2-checks \
+        metal2-gate-report metal2-floorplan-check metal2-scan-shift metal2-xcheck metal2-handoff-check \
+        metal2-spares metal2-picture metal2-wiring metal2-change metal2-trace signoff-1.3
+
+metal2-source: $(M2)/src/.patched
+metal2-synth: $(M2)/1_synth.v
+metal2-start: $(M2)/.start
+metal2-layout: $(M2)/final.gds $(VIEW_CORNERS:%=$(M2)/final_%.lib)
+
+$(M2)/.source.inputs: FORCE
+	@$(STAMP) $@ $(sort $(wildcard rtl/*.sv rtl/sim/*.sv tb/*)) $(ECO_PATCH) $(M1_PATCH) $(M2_PATCH)
+
+$(M2)/src/.patched: $(M2)/.source.inputs
+	rm -rf $(M2)/src
+	mkdir -p $(M2)/src
+	cp -r rtl tb $(M2)/src/
+	patch -d $(M2)/src -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(M2)/src -p1 -s --no-backup-if-mismatch < $(M1_PATCH)
+	patch -d $(M2)/src -p1 -s --no-backup-if-mismatch < $(M2_PATCH)
+	touch $@
+
+$(M2)/.1_synth.inputs: $(M2)/src/.patched FORCE
+	@$(STAMP) $@ $(M2_RTL) $(FAST_SYNTH_SCRIPT) constraints/rab_fast_func.sdc --text "$(TOOL_VERSIONS)"
+
+$(M2)/1_synth.v: $(M2)/.1_synth.inputs
+	@mkdir -p $(M2)/logs
+	$(call synthesize_with,$(FAST_SYNTH_SCRIPT),constraints/rab_fast_func.sdc,$(M2_RTL),$(M2)) $(call log,1_synth,$(M2))
+
+# The start: the routed DEF of 1.3 as make rebuilds it at eight threads
+$(M2)/.start: $(M1)/final.gds eco/metal2/rab_metal2_start.txt scripts/check_start.py
+	@mkdir -p $(M2)
+	python3 scripts/check_start.py eco/metal2/rab_metal2_start.txt --threads $(THREADS) \
+	    --stamps '.1_synth.inputs' --stamps '.metal1.inputs'
+	touch $@
+
+# Read the start's slack, move the pins and take the spares, trim the nets that lose pins, route the new nets and
+# branches with every other wire held, splice, finish
+$(M2)/.metal2.inputs: $(M2)/.start FORCE
+	@$(STAMP) $@ $(M1)/final.odb $(M1)/final.def $(M1)/final.spef $(M1)/pin_order.txt $(M1)/scan_chains.txt \
+	    $(M2_SCRIPTS) $(FAST_SDC) $(FAST_SEARCH) --text "$(TOOL_VERSIONS)"
+
+$(M2)/final.gds: $(M2)/.metal2.inputs
+	@mkdir -p $(M2)/logs $(M2)/reports
+	cp $(M1)/pin_order.txt $(M1)/scan_chains.txt $(M2)/
+	$(call layout,eco/metal2/trace_cones.tcl,RAB_TRACE_DB=$(M1)/final.odb RAB_TRACE_OUT=$(M2)/reports/metal2_trace_start.txt,$(M2)) \
+	    $(call log,trace_start,$(M2))
+	$(call layout,eco/metal2/start_slack.tcl,RAB_METAL_START=$(M1),$(M2)) $(call log,start_slack,$(M2))
+	$(call layout,eco/metal2/metal2_edit.tcl,RAB_METAL_START=$(M1),$(M2)) $(call log,metal2_edit,$(M2))
+	cd $(M2) && python3 $(CURDIR)/eco/metal2/prune_def.py metal2_edit.def metal2_nets.txt metal2_pins.txt \
+	    metal2_pruned.def --report reports/metal2_pruned.txt --lef $(TECH_LEF) --cuts metal2_cuts.txt
+	$(call layout,eco/metal2/metal2_route.tcl,,$(M2)) $(call log,metal2_route,$(M2))
+	cd $(M2) && python3 $(CURDIR)/eco/metal1/splice_branches.py metal2_pruned.def metal2_route.def metal2_nets.txt \
+	    metal2_branches.txt metal2_spliced.def
+	$(call layout,eco/metal2/metal2_finish.tcl,,$(M2)) $(call log,metal2_finish,$(M2))
+
+$(M2)/final_%.lib: $(M2)/final.gds fast/7_views.tcl
+	$(call layout,fast/7_views.tcl,RAB_VIEW_CORNER=$*,$(M2)) $(call log,7_views_$*,$(M2))
+
+# Hand-off views of release 1.4, built into $(M2_HANDOFF) and committed in handoff/metal2/
+metal2-handoff: $(TEXT_VIEWS:%=$(M2_HANDOFF)/%) $(M2_HANDOFF)/rab_gate_report.txt
+	cp $(M2)/final.gds $(M2_HANDOFF)/rab.gds
+	cp $(M2)/final.odb $(M2_HANDOFF)/rab.odb
+	cp $(M2)/final.v $(M2_HANDOFF)/rab.v
+	cp $(M2)/final.spef $(M2_HANDOFF)/rab.spef
+
+$(M2_HANDOFF)/rab.lef: $(M2)/final.gds scripts/handoff_view.py
+	@mkdir -p $(M2_HANDOFF)
+	python3 scripts/handoff_view.py $(M2)/final.lef $@
+
+$(M2_HANDOFF)/rab_%.lib: $(M2)/final_%.lib scripts/handoff_view.py
+	@mkdir -p $(M2_HANDOFF)
+	python3 scripts/handoff_view.py $< $@
+
+$(M2_HANDOFF)/rab_pin_order.txt: $(M2)/final.gds scripts/handoff_view.py
+	@mkdir -p $(M2_HANDOFF)
+	python3 scripts/handoff_view.py $(M2)/pin_order.txt $@
+
+$(M2_HANDOFF)/rab_%.sdc: $(M2)/final.gds fast/handoff_sdc.tcl $(FAST_SDC)
+	@mkdir -p $(M2_HANDOFF)
+	$(call layout,fast/handoff_sdc.tcl,RAB_MODE=$*,$(M2)) $(call log,handoff_sdc_$*,$(M2))
+
+$(M2_HANDOFF)/rab_gate_report.txt: $(M2)/reports/gate_report.txt
+	@mkdir -p $(M2_HANDOFF)
+	cp $< $@
+
+metal2-handoff-update: $(TEXT_VIEWS:%=$(M2_HANDOFF)/%) $(M2_HANDOFF)/rab_gate_report.txt
+	@mkdir -p handoff/metal2
+	cp $^ handoff/metal2/
+
+# Picture of the fixed layout with the spares taken and the cells whose pins moved
+metal2-picture: $(M2)/final.gds scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(M2)/final.def --out runs/layout_metal2.png \
+	    --taken $(M2)/reports/metal2_spares.txt --touched $(M2)/reports/metal2_moves.txt \
+	    --lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	          $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+# The project's own checks on the fixed layout
+metal2-checks: metal2-floorplan-check metal2-scan-shift metal2-gate-report metal2-xcheck metal2-handoff-check metal2-spares \
+               metal2-change metal2-trace
+
+metal2-gate-report: $(M2)/reports/gate_report.txt
+
+$(M2)/reports/gate_report.txt: $(M2)/final.gds fast/gate_report.tcl scripts/gate_report.py scripts/check_clock_targets.py
+	$(call layout,fast/gate_report.tcl,RAB_MODE=func RAB_DB=$(M2)/final.odb,$(M2)) $(call log,gate_report_func,$(M2))
+	$(call layout,fast/gate_report.tcl,RAB_MODE=shift RAB_DB=$(M2)/final.odb,$(M2)) $(call log,gate_report_shift,$(M2))
+	echo "# Regional gates of release 1.4 at SS in func, and the clock targets in func and shift" > $@.part
+	python3 scripts/gate_report.py --reports $(M2)/reports >> $@.part || { cat $@.part; exit 1; }
+	python3 scripts/check_clock_targets.py --reports $(M2)/reports >> $@.part || { cat $@.part; exit 1; }
+	cat $@.part
+	mv $@.part $@
+
+metal2-handoff-check: $(M2_HANDOFF)/rab_func.sdc $(M2_HANDOFF)/rab_shift.sdc fast/handoff_sdc_check.tcl
+	$(call layout,fast/handoff_sdc_check.tcl,,$(M2)) $(call log,handoff_check,$(M2))
+	grep -E "^(func|shift) " $(M2)/logs/handoff_check.log
+
+metal2-floorplan-check: $(M2)/final.gds
+	python3 scripts/check_floorplan.py --def $(M2)/final.def --chains $(M2)/scan_chains.txt --spares spare_ --scan-vt L,SL
+
+metal2-scan-shift: $(M2)/final.gds
+	$(call scan_shift,$(M2)/scan_shift,$(M2)/final.v,$(M2)/scan_chains.txt)
+
+metal2-xcheck: $(M2)/src/.patched
+	tools/xcheck/xcheck.sh build/xcheck_metal2 $(M2)/src/rtl $(M2)/src/tb
+
+# No reset pin may remain in the cones of the crossing registers of the fixed layout
+metal2-trace: $(M2)/final.gds eco/metal2/trace_cones.tcl eco/metal2/cones.tcl
+	$(call layout,eco/metal2/trace_cones.tcl,RAB_TRACE_DB=$(M2)/final.odb RAB_TRACE_OUT=$(M2)/reports/metal2_trace_final.txt \
+	    RAB_TRACE_EXPECT_NONE=1,$(M2)) $(call log,trace_final,$(M2))
+	tail -1 $(M2)/logs/trace_final.log
+
+# What the fix drew, against the 1.3 layout, and the paths inside the sign-off DRC sample
+M2_DRC ?= build/signoff/rab_metal2/drc
+
+metal2-change: $(M2)/final.gds eco/metal1/change_report.py
+	python3 eco/metal1/change_report.py $(M1)/final.def $(M2)/final.def $(M2)/metal2_nets.txt --drc $(M2_DRC) \
+	    > $(M2)/reports/metal2_change.txt || { cat $(M2)/reports/metal2_change.txt; exit 1; }
+	tail -12 $(M2)/reports/metal2_change.txt
+
+metal2-wiring: $(M2)/final.gds tools/layout/wiring_check.tcl
+	$(call wiring_check,$(M2),$(M1)/final.odb) > $(M2)/logs/wiring_start.log 2>&1 || { tail -20 $(M2)/logs/wiring_start.log; exit 1; }
+	$(call wiring_check,$(M2),$(M2)/final.odb) > $(M2)/logs/wiring_final.log 2>&1 || { tail -20 $(M2)/logs/wiring_final.log; exit 1; }
+	grep -h "^wiring:" $(M2)/logs/wiring_start.log $(M2)/logs/wiring_final.log
+
+metal2-spares: $(M2)/final.gds scripts/spare_report.py
+	python3 scripts/spare_report.py $(M2)/final.def --taken $(M2)/reports/metal2_spares.txt --taken $(M1)/reports/metal1_spares.txt \
+	    > $(M2)/reports/spare_report.txt || { cat $(M2)/reports/spare_report.txt; exit 1; }
+	cat $(M2)/reports/spare_report.txt
+
 # Sign-off
-# Release 1.3 is signed off: 1.0 rebuilt to its hash, the 1.1 ECO on it rebuilt to its hash, the grade rebuilt
-# from the 1.1 RTL to its hash, then the metal-only change on the grade, its hand-off views, its configuration and
-# the project's own checks on its layout. SIGNOFF_FLAGS takes --record for the run of record and --release for a
-# release.
-signoff: finish eco-synth eco-layout fast-start fast-layout metal1-synth metal1-start metal1-layout metal1-handoff
+# Release 1.4 is signed off: 1.0 rebuilt to its hash, the 1.1 ECO on it, the grade and the 1.3 change each rebuilt
+# to its hash, then the fix on the 1.3 layout, its hand-off views, its configuration and the project's own checks
+# on its layout. SIGNOFF_FLAGS takes --record for the run of record and --release for a release.
+signoff: finish eco-synth eco-layout fast-start fast-layout metal1-synth metal1-start metal1-layout metal2-synth \
+         metal2-start metal2-layout metal2-handoff
+	signoff run $(M2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) metal2-checks
+
+# Release 1.3 on its own build: 1.0, the 1.1 ECO, the grade, the 1.3 change, its hand-off views, its configuration
+# and the project's own checks on its layout
+signoff-1.3: finish eco-synth eco-layout fast-start fast-layout metal1-synth metal1-start metal1-layout metal1-handoff
 	signoff run $(M1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) metal1-checks
 

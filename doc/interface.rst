@@ -14,7 +14,7 @@ Ports
 -----
 
 All core ports are timed on ``core_clk`` (941 ps, or 842 ps in the 1.1875 GHz
-grade of releases 1.2 and 1.3). The register port is timed on
+grade of releases 1.2 to 1.4). The register port is timed on
 ``cfg_clk`` (5 ns), which is asynchronous to ``core_clk``. Ingress pins are on
 the west edge, in the cell synchronizer's order rising from south to north
 (``ig_valid``, ``ig_hdr[0]`` to ``ig_hdr[31]``, ``ig_data[0]`` to
@@ -310,14 +310,15 @@ Revision
 ~~~~~~~~
 
 ``REVISION`` at 0x006 tells software which release of the block it runs on.
-It is read-only and reads 0x00010103 in release 1.3: bits [7:0] hold the
-minor release (3), bits [15:8] the major release (1), bit 16 is set for the
-1.1875 GHz speed grade, and bits [31:17] read 0. The value is a constant of the
-layout: it is the same in every cycle and after every reset, and a write to
-``REVISION`` is ignored and acknowledged. Releases 1.0, 1.1 and 1.2 have no
-register at 0x006 and read 0 there, as at any unused address, so a read of 0
-means a release before 1.3, unless the read was acknowledged across a core
-reset (see resets). The integration notes say how software uses it.
+It is read-only. Bits [7:0] hold the minor release, bits [15:8] the major
+release, bit 16 is set for the 1.1875 GHz speed grade, and bits [31:17] read
+0. Release 1.3 reads 0x00010103 and release 1.4 reads 0x00010104. The value is
+a constant of the layout: it is the same in every cycle and after every
+reset, and a write to ``REVISION`` is ignored and acknowledged. Releases 1.0,
+1.1 and 1.2 have no register at 0x006 and read 0 there, as at any unused
+address, so a read of 0 means a release before 1.3, except on 1.3 for a read
+acknowledged across a core reset (see resets). The integration notes say how
+software uses it.
 
 Registers
 ~~~~~~~~~
@@ -335,7 +336,7 @@ Address  Name                      Mode  Reset       Bits
 0x003    ``HEAD_TIMEOUT``          RW    0           [7:0] head timeout in ticks of 16 cycles, 0 disables
 0x004    ``SETTLE_TIME``           RW    32          [7:0] settling time in ticks of 16 cycles, 0 disables
 0x005    ``OUTSTANDING``           RO    0           [7:0] outstanding egress cells (see outstanding count), from release 1.1
-0x006    ``REVISION``              RO    0x00010103  [7:0] minor release, [15:8] major release, [16] 1.1875 GHz grade (see revision), from release 1.3
+0x006    ``REVISION``              RO    0x00010104  [7:0] minor release, [15:8] major release, [16] 1.1875 GHz grade (see revision), from release 1.3
 0x008    ``PRIORITY_LO``           RW    0           [2s+1:2s] priority of source s, for s = 0 to 15
 0x009    ``PRIORITY_HI``           RW    0           [2s-31:2s-32] priority of source s, for s = 16 to 31
 0x010    ``ACCEPT_COUNT``          RC    0           [31:0] accepted cells
@@ -379,21 +380,38 @@ while the core is in reset. A request that is up during a core reset, or
 raised during it, is performed once the core has left reset, after the
 registers have taken their reset values, and is then acknowledged. Its
 ``reg_ack`` rises at most 16 ``cfg_clk`` cycles after the core leaves reset.
-A core reset that is asserted within 3 ``cfg_clk`` cycles after an access was
-performed in the core can clear that access's effect although it is still
-acknowledged; the order of that access and the reset is free. That
-acknowledge is the one exception to the rule above: it can rise while the
-core is in reset, at most 3 ``cfg_clk`` cycles after ``core_rst_n`` falls,
-and a read so acknowledged returns either the register's value or 0. Every
-other read returns the register's value.
+The one exception is an access performed in the core within 3 ``cfg_clk``
+cycles before ``core_rst_n`` falls: its ``reg_ack`` can rise while the core
+is in reset, at most 3 ``cfg_clk`` cycles after ``core_rst_n`` falls, and the
+order of that access and the reset is free. A write so acknowledged can be
+cleared by the reset.
+
+A read returns the register's value as it was when the read was performed,
+never 0 in its place and never a mix of two values. A read acknowledged in
+the reset, as above, returns the value from before the reset. A read that
+the reset overtook otherwise is performed again after the reset and returns
+the value then, so a read of a counter across a core reset returns its count
+from before or after the reset.
 
 A register port reset alone leaves traffic running. While ``cfg_rst_n`` is low
-``reg_ack`` is low and requests are ignored. A request that was up when
-``cfg_rst_n`` fell may or may not have been performed; the order of the reset
-and that access is free. After ``cfg_rst_n`` rises, a request is accepted from
-the first ``cfg_clk`` cycle after the block has left reset, which is at most
-12 ``cfg_clk`` cycles after the rise, and a request raised earlier is held
-until then.
+``reg_ack`` is low and requests are ignored. A write that was up when
+``cfg_rst_n`` fell is performed exactly as requested or not at all, also when
+the core performs it as it leaves a core reset of its own; no other register
+and no other value is written. A read that was up may or may not have been
+performed. After ``cfg_rst_n`` rises, a request is accepted from the first
+``cfg_clk`` cycle after the block has left reset, which is at most 12
+``cfg_clk`` cycles after the rise, and a request raised earlier is held until
+then.
+
+Releases 1.0 to 1.3 break two of these rules. There, the core clears its read
+data in a core reset and the port clears its copy of a request in a register
+port reset, while the other side may still take them. A read acknowledged in
+the reset's first 3 ``cfg_clk`` cycles can therefore return 0, or in silicon a
+mix of the value and 0. A write that the core performs as it leaves a core
+reset can, if ``cfg_rst_n`` falls in that window, be performed with part of
+its address and data cleared, so that another register is written. Release
+1.4 fixes both. The integration notes say how software avoids them on the
+earlier releases.
 
 Collisions
 ----------
@@ -416,10 +434,11 @@ a counter event and a read of that counter    the read returns the count before 
 a counter event and a write of that counter   the clear wins and the event is not counted
 a credit and a grant                          both count, and the outstanding count is unchanged
 a credit and no cell outstanding              the credit is ignored
-a core reset and a register transfer          the access is performed once the core has left reset, and an
-                                              access performed within 3 ``cfg_clk`` cycles before the reset
-                                              may be lost although acknowledged (a read then returns 0)
-a register port reset and a transfer          the access may or may not have been performed
+a core reset and a register transfer          the access is performed once the core has left reset, and a
+                                              write performed within 3 ``cfg_clk`` cycles before the reset
+                                              may be lost although acknowledged; a read returns its value
+a register port reset and a transfer          a write is performed exactly as requested or not at all, a
+                                              read may or may not have been performed
 ============================================  ==============================================================
 
 Scan

@@ -358,6 +358,7 @@ def main():
     parser.add_argument("--width", type=int, default=1100, help="picture width in pixels")
     parser.add_argument("--out", required=True)
     parser.add_argument("--taken", help="report whose second column names the spare cells that a change took")
+    parser.add_argument("--touched", help="report whose first column names the cells whose pins a change moved")
     args = parser.parse_args()
 
     masters, sites = read_lefs(args.lef)
@@ -389,6 +390,7 @@ def main():
     trunk_layer = picture.layer(TRUNK)
     mark_layer = picture.layer(WHITE, INK, 2)
     taken_layer = picture.layer(TAKEN, INK, 1)
+    touched_layer = picture.layer(WHITE, TAKEN, 1)
     pin_layers = {colour: picture.layer(colour) for _, _, colour in PIN_GROUPS}
     ink = picture.layer(INK)
 
@@ -443,6 +445,20 @@ def main():
         centre = instance_box(masters, *components[name]).center()
         picture.add(taken_layer, db.DPolygon.ellipse(db.DBox(centre, centre).enlarged(1.2, 1.2), 16))
 
+    # Cells whose pins a change moved, each as a ring over its cell
+    touched = []
+    if args.touched:
+        for line in pathlib.Path(args.touched).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                name = line.split()[0]
+                if name not in components:
+                    sys.exit(f"layout_picture: no cell {name} in the DEF")
+                if name not in touched and name not in taken:
+                    touched.append(name)
+    for name in touched:
+        centre = instance_box(masters, *components[name]).center()
+        picture.add(touched_layer, db.DPolygon.ellipse(db.DBox(centre, centre).enlarged(0.8, 0.8), 12))
+
     # Pins on the die edge
     grouped = defaultdict(list)
     for name, point in design["pins"].items():
@@ -478,6 +494,8 @@ def main():
         entries += [(unit_layers["spare"], swatch, "spare cells")]
     if taken:
         entries += [(taken_layer, db.DPolygon.ellipse(db.DBox(1.3, -1.2, 3.7, 1.2), 16), "spares taken")]
+    if touched:
+        entries += [(touched_layer, db.DPolygon.ellipse(db.DBox(1.7, -0.8, 3.3, 0.8), 12), "pins moved")]
     entries += [(trunk_layer, db.DBox(0, -0.7, 5.0, 0.7), "clock trunk"),
                 (mark_layer, db.DPolygon.ellipse(db.DBox(0.5, -2.0, 4.5, 2.0), 24), "regional gate"),
                 (pin_layers[PIN_GROUPS[-1][2]], db.DBox(2.0, -2.5, 3.0, 2.5), "test pins"),

@@ -121,7 +121,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append",
                         help="LEF for cell sizes (default: the ASAP7 cell and SRAM LEFs of the platform)")
-    parser.add_argument("--taken", help="report of a metal-only change whose second column names the spares it took")
+    parser.add_argument("--taken", action="append", default=[],
+                        help="report of a metal-only change whose second column names the spares it took (repeatable)")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -154,8 +155,10 @@ def main():
         print(f"{index:>7} {centre[0]:>8.2f} {centre[1]:>8.2f} {len(members):>5} {spread:>9.2f}")
     spares = [cell for members in clusters.values() for cell in members]
     if args.taken:
-        with open(args.taken) as report:
-            taken_names = {line.split()[1] for line in report if line.strip() and not line.startswith("#")}
+        taken_names = set()
+        for path in args.taken:
+            with open(path) as report:
+                taken_names |= {line.split()[1] for line in report if line.strip() and not line.startswith("#")}
         unknown = taken_names - {cell[0] for cell in spares}
         if unknown:
             fail(f"taken spares not in the DEF: {', '.join(sorted(unknown))}")

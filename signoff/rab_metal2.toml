@@ -1,0 +1,114 @@
+# Release 1.4: the register port's crossing made safe across resets, as a metal-only fix on release 1.3
+include = "signoff/rab_metal2.limits.toml"
+design = "eco/metal2/rab_metal2.json"
+
+# The fix's build folder and the 1.3 build whose base layers and upper masks it keeps
+[vars]
+build = "build/rab_metal2"
+start = "build/rab_metal1"
+
+# The 1.3 RTL with the crossing fix, synthesized by the grade's script, is the reference of the equivalence
+# check. The layout's netlist keeps every cell of 1.3, moves the reset pins of the crossing's registers and
+# takes three spares.
+[files]
+synth = "$build/1_synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# Only wires and vias on M1 to M4 change: every cell, its place and its Vt, the taps and the fill, the clock tree
+# and the pins stay, and so does every wire and via above M4.
+[frozen]
+start = "$start/final.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
+reason = "release 1.4 reuses the base layers of release 1.2 and the masks above M4 of release 1.3 as taped out, so only the masks of M1 to M4 and V0 to V3 are new"
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rab_fast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rab_fast_shift.sdc"]
+
+# Port drivers, loads and budgets beyond the specification's
+# The scan ports have the tester's budget in shift, and every functional port takes it there too. In functional
+# operation test_so has the budget of the egress outputs.
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "test_so*"
+modes = ["func"]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# SRAM macros, simulated by the project's models because the kit's OR a write into the old word
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/sim/fakeram7_256x32.sv"]
+
+# Register port handshake between cfg_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_if.core_request*", "u_regs.acknowledge*", "u_core_reset_sync.second_stage*"]
+gated_by = ["u_core_reset_sync.second_stage*", "u_cfg_reset_sync.second_stage*"]
+modes = ["func"]
+reason = "request and acknowledge levels of the four-phase handshake, and the core reset seen by the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_if.hold_write*", "u_cfg_if.hold_address*", "u_cfg_if.hold_data*", "u_regs.read_data*"]
+modes = ["func"]
+reason = "held while the request or acknowledge is up, and read only behind the synchronized level; neither side's data registers take a reset, so a reset of one domain cannot change them while the other may take them"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the two-stage reset synchronizer of each clock"
+
+# Scan
+[[inserted]]
+hold = { test_se = 0 }
+ports = ["test_si*", "test_so*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after the floorplan, so the functional comparison holds scan enable low and leaves the scan outputs out"
+
+# Hand-off views of release 1.4, committed for chip integration beside those of 1.3 and rebuilt by
+# 'make metal2-handoff'
+[[rebuilt]]
+committed = "handoff/metal2/rab.lef"
+built = "$build/handoff/rab.lef"
+
+[[rebuilt]]
+committed = "handoff/metal2/rab_*.lib"
+built = "$build/handoff/rab_*.lib"
+
+[[rebuilt]]
+committed = "handoff/metal2/rab_*.sdc"
+built = "$build/handoff/rab_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/metal2/rab_pin_order.txt"
+built = "$build/handoff/rab_pin_order.txt"
+
+[[rebuilt]]
+committed = "handoff/metal2/rab_gate_report.txt"
+built = "$build/handoff/rab_gate_report.txt"
