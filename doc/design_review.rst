@@ -574,3 +574,79 @@ against the budgets. The figures below are from the release run (r18).
        area (0 violations).
      - The run record; the sample itself is the sign-off command's and is
        not changed
+
+Review of the register port fix's plan (release 1.4)
+----------------------------------------------------
+
+Release 1.4 removes the resets from the data registers of the register
+port's crossing, as a metal-only change on the layout of 1.3. Its plan was
+reviewed before the fix was made, hunting failures in ordinary operation, at
+resets and mode changes, and against the budgets. The figures below are from
+the release run (r19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The reset does not enter the read data through one shared term. The
+       shared gates serve 27 bits, and the last gates of bits 6, 14, 22, 28
+       and 30 read the reset themselves. With only the shared term changed,
+       a read of ``ID`` acknowledged in the reset's first cycles returns
+       0x02010231, and ``PRIORITY_LO`` written as 0xFFFFFFFF returns
+       0xAFBFBFBF; a bench that reads only ``REVISION`` and counters would
+       pass.
+     - serious
+     - Every bit's cone is traced in the database and every reset pin listed
+       (``eco/metal2/trace_cones.tcl``): 13 on the read data and one in the
+       1.3 ``REVISION`` decode. The core-reset sweep reads ``REVISION``,
+       ``ID`` and a ``PRIORITY_LO`` written with every bit set, which
+       together set every bit where the reset entered.
+     - The sweep's exact-value checks; sign-off ``equiv`` and ``rtl`` on the
+       fixed layout; the trace of the final cones (no reset pin)
+   * - P2
+     - A write raised while the core is in reset is performed three
+       ``core_clk`` cycles after the core leaves it. A ``cfg_rst_n`` whose
+       edge clears the port's hold registers in that window lets the core
+       write part of the address and data, for example ``CREDIT_LIMIT`` in
+       place of ``PRIORITY_HI``, with 0, which stops every grant.
+     - serious
+     - The hold registers take no reset and load only when a request is
+       taken in idle. On the layout, the 45 last gates drop their reset
+       input, and the shared enable gate's hold-register loads move to a
+       spare AND2 of its reset-free term.
+     - The held-write sweep with a cfg reset in each ``core_clk`` cycle
+       around the core's release; the ``hold_stable`` assertion
+   * - P3
+     - The core reset asserts asynchronously, so a reset term left anywhere
+       in the read data's cone, the load term included, can load some bits
+       and hold others in one cycle while the acknowledge still rises.
+     - minor
+     - The read data takes no reset anywhere in its next-state logic, and
+       an access needs the synchronized request, which the reset clears.
+       The 1.3 ``REVISION`` decode stops reading the reset too.
+     - Sign-off ``equiv`` of the fixed layout with that RTL; the trace of
+       the final cones in the run record
+   * - P4
+     - A bench assertion on an internal register cannot run on the
+       netlists, where ``u_regs`` is no scope, and one anchored at the first
+       access fires on correct behaviour when the port ignores an
+       acknowledge met by the reset and the core performs the read again.
+     - minor
+     - The two stability assertions sit in the RTL's top level, where both
+       sides are visible, and hold the data still only while the other side
+       may take it; the read-data assertion allows a change at every access.
+     - ``read_data_stable`` and ``hold_stable``, each seen to fail on the
+       1.3 sources in its sweep (run record)
+   * - P5
+     - CI grows past its aim: 18 minutes with two function sets, 28 with
+       three and the grade's flow, 39 at four threads with four, and about
+       45 with a fifth.
+     - minor
+     - CI runs its independent steps side by side at pinned thread counts.
+     - The CI time recorded with the release

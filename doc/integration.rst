@@ -144,6 +144,52 @@ least gate enable slack 74.0 ps, IR drop 0.62%, power 61.5 mW on the spray
 workload. 21 of the 564 spares are now in use, and the other 543 stay free
 for later changes.
 
+Release 1.4: the register port fix
+----------------------------------
+
+Release 1.4 fixes a fault of the register port that releases 1.0 to 1.3
+carry, as a metal-only change on the layout of 1.3, and reads 0x00010104 in
+``REVISION`` (minor release 4). On 1.0 to 1.3 each side of the crossing
+between ``cfg_clk`` and ``core_clk`` clears its data registers in its own
+reset while the other side may still take them:
+
+- A read acknowledged within about 3 ``cfg_clk`` cycles after ``core_rst_n``
+  falls can return 0 in place of the register's value, and in silicon a mix
+  of the value and 0 in any bit.
+- A write that is up while the core is in reset is performed a few
+  ``core_clk`` cycles after the core leaves reset. If ``cfg_rst_n`` falls in
+  those cycles, part of the write's address and data can be cleared, so that
+  another register (for example ``CREDIT_LIMIT`` for ``PRIORITY_HI``) is
+  written, possibly with 0, which stops every grant.
+
+On 1.4 a read returns the register's value as it was when the read was
+performed, and a write that a register port reset overtakes is performed
+exactly as requested or not at all. The acknowledge keeps its one stated
+exception: for an access performed just before a core reset it can rise up
+to 3 ``cfg_clk`` cycles into the reset, and a write so acknowledged can be
+cleared by that reset.
+
+Software on 1.0 to 1.3 avoids the fault as follows:
+
+- Finish or abandon every register access before asserting ``core_rst_n``,
+  and read no register while a core reset may start. A value read across a
+  core reset, of any register and not only a 0, must be read again once the
+  block has left reset.
+- Assert ``cfg_rst_n`` only while no write is up. If it was asserted during
+  a write, or while the core was in reset with a write held, write every RW
+  register again once both resets are released.
+
+Software that reads ``REVISION`` can tell 1.4 (0x00010104) from 1.3
+(0x00010103) and from earlier releases (0).
+
+As in 1.3, only the masks of M1 to M4 and V1 to V3 are new. Every cell, its
+place and Vt, and every wire and via on M5 to M7 are those of 1.3 (sign-off
+``frozen``). The LEF is pin for pin that of 1.3, so a floorplan made for 1.3
+takes 1.4 unchanged. The netlist, SPEF and timing views are new, and
+``make metal2-handoff`` builds them into ``build/rab_metal2/handoff``; the
+text views are committed in ``handoff/metal2/``. The fix takes three more
+spares, so 540 of 564 stay free.
+
 Hand-off views
 --------------
 

@@ -479,3 +479,113 @@ which lies after its last piece above M4, and the six tie nets keep what
 still joins their remaining pins. So the change draws on at most seven
 masks, M1 to M4 and V1 to V3 (the vias' metal included), and sign-off's
 ``frozen`` check holds M5 to M7 and V4 to V6.
+
+Release 1.4: the register port's crossing made safe across resets
+-----------------------------------------------------------------
+
+The register port and the core registers pass each transfer by a request and
+an acknowledge, each through a synchronizer, and each side takes the other's
+data registers unsynchronized on the rule that they stand still while the
+qualifier is up. Until 1.3 a reset broke that rule, because each side's data
+registers took their own domain's reset. A core reset up to about three
+``cfg_clk`` cycles after an access cleared the core's ``read_data`` while the
+port's synchronized acknowledge was still up, so the port took 0 (or, in
+silicon, a mix of value and 0, since the reset asserts at no fixed phase). A
+register port reset in the few cycles in which the core performs a write that
+was held through a core reset cleared part of the held address and data, so
+another register could be written. Release 1.4 removes the resets from those
+registers, raises ``REVISION`` to 0x00010104, and reuses every cell, its
+place and Vt, and every mask above M4 of 1.3.
+
+The RTL and testbench change is ``eco/rab_metal2.patch``, applied to a copy
+after ``eco/rab_eco1.patch`` and ``eco/rab_metal1.patch``:
+
+- ``read_data`` in the core is loaded only by an access and has no reset. An
+  access needs the synchronized request, which the core reset clears, so no
+  access happens in reset.
+- The port's hold registers (write, address, data) have no reset and load
+  only when a request is taken in idle.
+- ``REVISION`` becomes 0x00010104: bits 0 and 1 clear, bit 2 set.
+- Two assertions in ``rab.sv``, where both sides are visible, hold the
+  crossing's data still while the other side may take it:
+  ``read_data_stable`` (from the request's rise to its fall the read data
+  changes only by an access) and ``hold_stable`` (the hold registers stand
+  still while the request is up on either side of its synchronizer).
+
+The fix's scripts are in ``eco/metal2/``:
+
+=================================  =============================================================
+File                               Content
+=================================  =============================================================
+``rab_metal2_start.txt``           hash of the routed DEF of 1.3 at eight threads, the start
+``cones.tcl``, ``trace_cones.tcl``  the next-state cone of every crossing register, and each pin
+                                   where a reset enters it
+``fix_map.tcl``                    the map of the fix, computed on the start database
+``start_slack.tcl``                the start's SS slack at the crossing registers, the gates
+                                   whose pins move and bit 2's last gate, read before the edit
+``metal2_edit.tcl``                the pin moves and the three spares
+``prune_def.py``                   trims the nets that lose pins; released nets lose all wire
+``metal2_route.tcl``               routes the new nets and the branches on M2 to M4 with every
+                                   other wire held
+``metal2_finish.tcl``              rule check over the fix, database, netlist, SPEF, timing, GDS
+``drc_draws.py``                   the DRC windows that the 1.3 and 1.4 changes touch, and the
+                                   draws that held them
+=================================  =============================================================
+
+The map
+~~~~~~~
+
+ASAP7 scan flops have no reset pin, so synthesis folded each reset into the
+next-state logic. Tracing the cones of the 32 read-data bits and the 45 hold
+registers in the 1.3 database finds 60 pins on reset nets. On the read side
+they are B of the OR2 and AND2 that build the load term (``u_regs._1721_``,
+``_1738_``), B of the AO21 that builds the access term (``_1774_``), both
+products' reset inputs of the last gates of bits 6, 14, 22, 28 and 30, and
+the core reset input of the 1.3 ``REVISION`` decode. On the port side each
+hold register's last gate (an AO32, enable and data and reset in one
+product) has one, and so do two gates that also serve the port's state and
+request registers.
+
+A reset pin in an AND product must go high and one in an OR must go low. We
+move a product's reset pin onto another input of the same product (x AND x is
+x), which needs only a short branch between two pins of one cell. In the core
+it takes the input with the fewest loads, because the core's paths are short
+of setup margin. In the port it takes the enable, because the port's input
+paths are short of hold margin, and a second arc from the data input (the
+AO32's fastest) cost up to 6 ps of hold at FF on the first try. The one lone
+OR input that has no sibling, B of ``_1774_``, goes to the nearest spare
+tie-low net.
+
+The two shared gates are left as they are. ``u_cfg_if._137_`` builds the
+hold registers' enable as the OR of the load term and the reset, and also
+serves the port's state and request registers. A spare OA21, used as AND2,
+rebuilds the load term without the reset, and every load of ``_137_`` that
+serves only hold registers (five last gates, the buffer and two inverters
+that fan the enable out) moves onto it. Two pins of the state and request
+logic sat behind those inverters; they get the inverted enable back from a
+spare inverter on ``_137_``. ``u_cfg_if._183_`` is idle AND not reset and
+feeds one hold register, whose last gate drops that input, as its enable
+already implies idle.
+
+For ``REVISION``, the last gates of bits 0 and 1 take back the inputs that the
+1.3 AND2s stood in for, and a spare OA21 as AND2 puts the select into the
+slower input of bit 2's last gate (149.2 ps at the start, against 118.5 ps on
+the other). The two 1.3 AND2s keep their inputs and drive nothing.
+
+In all, 72 pins move, three spares are taken and 40 nets change. The
+resynthesized patched RTL is only the equivalence reference.
+
+Routing
+~~~~~~~
+
+As in 1.3, a net that gains a pin keeps its wire and gets a branch routed on
+M2 to M4 in a scratch session in which every other wire is held. The fix's
+branches lie close together in the port, so each branch's pin is the start
+net's own metal and via cuts on M1 to V3 within 2 um of the new pins, and
+the rest of that net's wire is held too. On the first try, which held only
+other nets and landed each branch on one piece, the finish's rule check found
+65 violations and 21 shorts; with this it finds none. A net that loses pins
+keeps what still joins the rest, so no dead end is left on it, and a net that
+loses every load, such as the released reset fan-out nets, loses all its wire.
+The one net whose lost pin lay behind wire above M4 (bit 2's chosen input) is
+cut after its last piece above M4.
