@@ -515,7 +515,7 @@ M2_CONFIG := signoff/rab_metal2.toml
 M2_HANDOFF := $(M2)/handoff
 M2_SCRIPTS := eco/metal2/cones.tcl eco/metal2/fix_map.tcl eco/metal2/start_slack.tcl eco/metal2/metal2_edit.tcl \
               eco/metal2/prune_def.py eco/metal1/prune_def.py eco/metal2/metal2_route.tcl \
-              eco/metal1/splice_branches.py eco/metal2/metal2_finish.tcl
+              eco/metal2/splice_branches.py eco/metal2/metal2_finish.tcl
 
 .PHONY: metal2-source metal2-synth metal2-start metal2-layout metal2-handoff metal2-handoff-update metal2-checks \
         metal2-gate-report metal2-floorplan-check metal2-scan-shift metal2-xcheck metal2-handoff-check \
@@ -568,7 +568,7 @@ $(M2)/final.gds: $(M2)/.metal2.inputs
 	cd $(M2) && python3 $(CURDIR)/eco/metal2/prune_def.py metal2_edit.def metal2_nets.txt metal2_pins.txt \
 	    metal2_pruned.def --report reports/metal2_pruned.txt --lef $(TECH_LEF) --cuts metal2_cuts.txt
 	$(call layout,eco/metal2/metal2_route.tcl,,$(M2)) $(call log,metal2_route,$(M2))
-	cd $(M2) && python3 $(CURDIR)/eco/metal1/splice_branches.py metal2_pruned.def metal2_route.def metal2_nets.txt \
+	cd $(M2) && python3 $(CURDIR)/eco/metal2/splice_branches.py metal2_pruned.def metal2_route.def metal2_nets.txt \
 	    metal2_branches.txt metal2_spliced.def
 	$(call layout,eco/metal2/metal2_finish.tcl,,$(M2)) $(call log,metal2_finish,$(M2))
 

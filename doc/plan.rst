@@ -581,10 +581,13 @@ Routing
 As in 1.3, a net that gains a pin keeps its wire and gets a branch routed on
 M2 to M4 in a scratch session in which every other wire is held. The fix's
 branches lie close together in the port, so each branch's pin is the start
-net's own metal and via cuts on M1 to V3 within 2 um of the new pins, and
-the rest of that net's wire is held too. On the first try, which held only
-other nets and landed each branch on one piece, the finish's rule check found
-65 violations and 21 shorts; with this it finds none. A net that loses pins
+net's straight pieces on M2 to M4 within 2 um of the new pins, and the rest
+of that net's wire is held too, except its vias and M1 near the new pins,
+which would shut the pins in. The splice puts each branch's paths in an
+order that joins each one to the wire at its first point, because the
+database joins a path only there. The run record gives the attempts: the
+finish's rule check went from 65 violations and 21 shorts to none, but
+sign-off's extraction still sees one net apart. A net that loses pins
 keeps what still joins the rest, so no dead end is left on it, and a net that
 loses every load, such as the released reset fan-out nets, loses all its wire.
 The one net whose lost pin lay behind wire above M4 (bit 2's chosen input) is

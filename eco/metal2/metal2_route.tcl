@@ -63,9 +63,9 @@ proc hold_wire {net holder {skip_layers {}}} {
 
 # Branches
 # A start net that gains a pin is routed as a branch: a scratch net that holds the new pins, and whose own pin is
-# the start wire's metal and cuts on M1 to V3 near them (within 2 um of the new pins, or as far as it takes to
-# reach a piece on M2 to M4). The rest of the start wire is held on a shadow net. Other nets see both as metal of
-# another net, and the branch may join its pin anywhere.
+# the start wire's straight pieces on M2 to M4 near them (within 2 um of the new pins, or as far as it takes to
+# reach one). The rest of the start wire is held on a shadow net, and its vias and M1 near the new pins are left
+# out, so that the new pins keep their access points. The splice joins each branch to the wire at a path's end.
 set dbu [$block getDefUnits]
 set pin_layers {M1 V1 M2 V2 M3 V3 M4}
 
@@ -133,6 +133,9 @@ dict for {name pins} $added {
   foreach item $shapes {
     lassign $item kind layer box via x y
     set is_near [expr {$item in $near}]
+    if {$is_near && !($kind eq "piece" && $layer in {M2 M3 M4})} {
+      continue
+    }
     if {$kind eq "piece"} {
       if {$is_near} {
         odb::dbBox_create $anchor_pin [$tech findLayer $layer] {*}$box
