@@ -7,8 +7,9 @@ row says sign-off. Overflow is the global route's overflow in tracks after
 placement, area is the cell area without macros, placed cells count every
 placed instance but fill and taps, and DRC is the router's count after
 detailed routing. The record of run r18, the metal-only change of release
-1.3, is ``eco/metal1/r18_release_1_3.rst``, beside the change's scripts; that
-change has no global route of its own, so its overflow is not given.
+1.3, is ``eco/metal1/r18_release_1_3.rst``, beside the change's scripts, and
+that of run r19, release 1.4, is ``eco/metal2/r19_release_1_4.rst``; that
+changes have no global route of their own, so their overflow is not given.
 
 The logs of the runs at commits 88af2c6 and 014faa0 were not kept. Their
 overflow, and the area and cell count of 88af2c6, come from rebuilding each
@@ -241,3 +242,25 @@ from that run's log.
      - 7,412
      - 51,878
      - r18
+   * - release 1.4, fix on the 1.3 layout, working build (earlier routing)
+     - d5ed1e8
+     - sign-off in parts, all but DRC, power, IR and parasitics passed
+     - +43.4 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - none
+     - 0
+     - 7,412
+     - 51,878
+     - r19
+   * - release 1.4, working build (last routing)
+     - 230748a
+     - sign-off parasitics fails on one net; LVS passes
+     - +26.5 (flow)
+     - 0
+     - +7.0 (flow)
+     - none
+     - 0
+     - 7,412
+     - 51,878
+     - r19
