@@ -8,7 +8,7 @@ placement, area is the cell area without macros, placed cells count every
 placed instance but fill and taps, and DRC is the router's count after
 detailed routing. The record of run r18, the metal-only change of release
 1.3, is ``eco/metal1/r18_release_1_3.rst``, beside the change's scripts, and
-that of run r19, release 1.4, is ``eco/metal2/r19_release_1_4.rst``; that
+that of run r19, release 1.4, is ``eco/metal2/r19_release_1_4.rst``; these
 changes have no global route of their own, so their overflow is not given.
 
 The logs of the runs at commits 88af2c6 and 014faa0 were not kept. Their
