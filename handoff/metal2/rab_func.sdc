@@ -46,7 +46,7 @@ if {![info exists ::rab_corner] || $::rab_corner ni {ss tt ff}} {
 # core_clk: mean arrival 264.0 ps at SS, 198.5 ps at TT and 162.0 ps at FF
 set core [list -clock core_clk -reference_pin [get_pins [dict get {
   ss {g_bank[1].u_bank.queue_head_source[27]$_SDFF_PP0_/CLK}
-  tt {g_bank[2].u_bank.queue_head_tag[9]$_SDFF_PP0_/CLK}
+  tt {g_bank[2].u_bank.queue_head_tag[7]$_SDFF_PP0_/CLK}
   ff {g_bank[2].u_bank.entry_payload[0][194]$_DFFE_PP_/CLK}
 } $::rab_corner]]]
 set ingress [get_ports {ig_valid ig_hdr[*] ig_data[*]}]
@@ -65,9 +65,9 @@ set_input_delay {*}$core -min 0 [get_ports eg_credit]
 # Register port (south, cfg_clk)
 # cfg_clk: mean arrival 251.9 ps at SS, 182.3 ps at TT and 142.0 ps at FF
 set cfg [list -clock cfg_clk -reference_pin [get_pins [dict get {
-  ss {u_cfg_if.read_data[27]$_DFFE_PP_/CLK}
-  tt {u_cfg_if.hold_data[20]$_DFFE_PP_/CLK}
-  ff {u_cfg_if.hold_data[16]$_DFFE_PP_/CLK}
+  ss {u_cfg_if.hold_data[20]$_DFFE_PP_/CLK}
+  tt {u_cfg_if.hold_data[13]$_DFFE_PP_/CLK}
+  ff {u_cfg_if.read_data[1]$_DFFE_PP_/CLK}
 } $::rab_corner]]]
 set request [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$cfg -max 2500 $request
