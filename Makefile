@@ -519,7 +519,7 @@ M2_SCRIPTS := eco/metal2/cones.tcl eco/metal2/fix_map.tcl eco/metal2/start_slack
 
 .PHONY: metal2-source metal2-synth metal2-start metal2-layout metal2-handoff metal2-handoff-update metal2-checks \
         metal2-gate-report metal2-floorplan-check metal2-scan-shift metal2-xcheck metal2-handoff-check \
-        metal2-spares metal2-picture metal2-wiring metal2-change metal2-trace signoff-1.3
+        metal2-spares metal2-picture metal2-wiring metal2-change metal2-trace metal2-diagnosis signoff-1.3
 
 metal2-source: $(M2)/src/.patched
 metal2-synth: $(M2)/1_synth.v
@@ -642,6 +642,11 @@ metal2-xcheck: $(M2)/src/.patched
 	tools/xcheck/xcheck.sh build/xcheck_metal2 $(M2)/src/rtl $(M2)/src/tb
 
 # No reset pin may remain in the cones of the crossing registers of the fixed layout
+# The bench and the assertions of 1.4 on the register port of 1.3, which must show the fault (outside sign-off and
+# CI: the Verilator build takes about 20 minutes)
+metal2-diagnosis: $(M1)/src/.patched $(M2)/src/.patched metal2-scan-shift eco/metal2/diagnose_1_3.sh
+	bash eco/metal2/diagnose_1_3.sh $(M1) $(M2) build/diagnosis_1_3
+
 metal2-trace: $(M2)/final.gds eco/metal2/trace_cones.tcl eco/metal2/cones.tcl
 	$(call layout,eco/metal2/trace_cones.tcl,RAB_TRACE_DB=$(M2)/final.odb RAB_TRACE_OUT=$(M2)/reports/metal2_trace_final.txt \
 	    RAB_TRACE_EXPECT_NONE=1,$(M2)) $(call log,trace_final,$(M2))
