@@ -581,8 +581,10 @@ Review of the register port fix's plan (release 1.4)
 Release 1.4 removes the resets from the data registers of the register
 port's crossing, as a metal-only change on the layout of 1.3. Its plan was
 reviewed before the fix was made, hunting failures in ordinary operation, at
-resets and mode changes, and against the budgets. The figures below are from
-the release run (r19).
+resets and mode changes, and against the budgets. The failing cases are
+those of that review; the covering tests ran in the release run (r19,
+commit 98f7337) and in the bench runs of its run record
+(``eco/metal2/r19_release_1_4.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -182,9 +182,9 @@ Software on 1.0 to 1.3 avoids the fault as follows:
 Software that reads ``REVISION`` can tell 1.4 (0x00010104) from 1.3
 (0x00010103) and from earlier releases (0).
 
-As in 1.3, only the masks of M1 to M4 and V1 to V3 are new. Every cell, its
-place and Vt, and every wire and via on M5 to M7 are those of 1.3 (sign-off
-``frozen``). The LEF is pin for pin that of 1.3, so a floorplan made for 1.3
+As in 1.3, only the masks of M1 to M4 and V1 to V3 are new: seven masks.
+Every cell, its place and Vt, and every wire and via on M5 to M7 are those
+of 1.3 (sign-off ``frozen``). The LEF is pin for pin that of 1.3, so a floorplan made for 1.3
 takes 1.4 unchanged. The netlist, SPEF and timing views are new, and
 ``make metal2-handoff`` builds them into ``build/rab_metal2/handoff``; the
 text views are committed in ``handoff/metal2/``. The fix takes three more

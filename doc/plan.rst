@@ -514,23 +514,25 @@ after ``eco/rab_eco1.patch`` and ``eco/rab_metal1.patch``:
 
 The fix's scripts are in ``eco/metal2/``:
 
-=================================  =============================================================
-File                               Content
-=================================  =============================================================
-``rab_metal2_start.txt``           hash of the routed DEF of 1.3 at eight threads, the start
-``cones.tcl``, ``trace_cones.tcl``  the next-state cone of every crossing register, and each pin
-                                   where a reset enters it
-``fix_map.tcl``                    the map of the fix, computed on the start database
-``start_slack.tcl``                the start's SS slack at the crossing registers, the gates
-                                   whose pins move and bit 2's last gate, read before the edit
-``metal2_edit.tcl``                the pin moves and the three spares
-``prune_def.py``                   trims the nets that lose pins; released nets lose all wire
-``metal2_route.tcl``               routes the new nets and the branches on M2 to M4 with every
-                                   other wire held
-``metal2_finish.tcl``              rule check over the fix, database, netlist, SPEF, timing, GDS
-``drc_draws.py``                   the DRC windows that the 1.3 and 1.4 changes touch, and the
-                                   draws that held them
-=================================  =============================================================
+====================================  =============================================================
+File                                  Content
+====================================  =============================================================
+``rab_metal2_start.txt``              hash of the routed DEF of 1.3 at eight threads, the start
+``cones.tcl``, ``trace_cones.tcl``    the next-state cone of every crossing register, and each pin
+                                      where a reset enters it
+``fix_map.tcl``                       the map of the fix, computed on the start database
+``start_slack.tcl``                   the start's SS slack at the crossing registers, the gates
+                                      whose pins move and bit 2's last gate, read before the edit
+``metal2_edit.tcl``                   the pin moves and the three spares
+``prune_def.py``                      trims the nets that lose pins; released nets lose all wire
+``metal2_route.tcl``                  routes the new nets and the branches on M2 to M4 with every
+                                      other wire held
+``splice_branches.py``                puts the new nets and branches into the trimmed DEF, without
+                                      the stretches that run along the start wire
+``metal2_finish.tcl``                 rule check over the fix, database, netlist, SPEF, timing, GDS
+``drc_draws.py``                      the DRC windows that the 1.3 and 1.4 changes touch, and the
+                                      draws that held them
+====================================  =============================================================
 
 The map
 ~~~~~~~
@@ -579,15 +581,18 @@ Routing
 ~~~~~~~
 
 As in 1.3, a net that gains a pin keeps its wire and gets a branch routed on
-M2 to M4 in a scratch session in which every other wire is held. The fix's
-branches lie close together in the port, so each branch's pin is the start
-net's straight pieces on M2 to M4 within 2 um of the new pins, and the rest
-of that net's wire is held too, except its vias and M1 near the new pins,
-which would shut the pins in. The splice puts each branch's paths in an
+M2 to M4 in a scratch session in which every other wire is held. Each new pin
+is a branch of its own (or shares one with pins whose nearest long piece of
+wire is the same), and the branch's pin is the start net's straight pieces on
+M2 to M4 nearest to it, within 2 um; the rest of that net's wire is held too,
+except its vias and M1 near the new pins, which would shut the pins in, and
+whose cuts stay as blockages. The splice puts each branch's paths in an
 order that joins each one to the wire at its first point, because the
-database joins a path only there. The run record gives the attempts: the
-finish's rule check went from 65 violations and 21 shorts to none, but
-sign-off's extraction still sees one net apart. A net that loses pins
+database joins a path only there, and leaves out stretches that run along
+the wire on the same layer and track. One branch for all 40 new pins of
+``u_cfg_if._008_`` had drawn a tree across them that ran along the start wire
+in many places, and sign-off's extraction read part of that net as apart
+from its driver; the run record gives the four attempts. A net that loses pins
 keeps what still joins the rest, so no dead end is left on it, and a net that
 loses every load, such as the released reset fan-out nets, loses all its wire.
 The one net whose lost pin lay behind wire above M4 (bit 2's chosen input) is

@@ -264,3 +264,26 @@ from that run's log.
      - 7,412
      - 51,878
      - r19
+   * - release 1.4, working build (one branch a new pin)
+     - 918f441
+     - sign-off of the layout checks on a copy of the build: all passed but
+       rebuilt (hand-off views not yet rebuilt); DRC alone, seeds 2 to 7
+     - +43.4 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - none
+     - 0
+     - 7,412
+     - 51,878
+     - r19
+   * - release 1.4, clean checkout
+     - 98f7337
+     - SIGNOFF PASS, release bars
+     - +43.4 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - none
+     - 0
+     - 7,412
+     - 51,878
+     - r19

@@ -75,3 +75,22 @@ rab_metal1,setup_slack_ns,0.043387
 rab_metal1,synth_cells,44247
 rab_metal1,timed_endpoints,38522
 rab_metal1,wire_length_um,674096
+rab_metal2,bench_cut_through_cycles,9
+rab_metal2,bench_cut_through_sustained_cycles,30
+rab_metal2,bench_cycles,8311
+rab_metal2,bench_egress_permille,983
+rab_metal2,bench_workload_end_ns,5134
+rab_metal2,bench_workload_start_ns,1766
+rab_metal2,cell_area_um2,7412.38
+rab_metal2,core_area_um2,26037.8
+rab_metal2,die_area_um2,37505.8
+rab_metal2,excepted_endpoints,712
+rab_metal2,exceptions,14
+rab_metal2,hold_slack_ns,0.007803
+rab_metal2,max_delays_ns,0.842
+rab_metal2,period_ns,0.842
+rab_metal2,power_mw,61.5997
+rab_metal2,setup_slack_ns,0.043387
+rab_metal2,synth_cells,43172
+rab_metal2,timed_endpoints,38522
+rab_metal2,wire_length_um,674093
