@@ -52,8 +52,8 @@ copy of the 1.4 RTL and bench whose two fixed RTL files are taken back to
 sweeps fail as the fault predicts. In Verilator, with the final bench and
 every error counted: reads acknowledged within 3 ``cfg_clk`` cycles of the
 core reset's assertion read 0 for ``REVISION`` 10 of 10, ``ID`` 10 of 10,
-``PRIORITY_LO`` (written as all ones) 12 of 12 and ``ACCEPT_COUNT`` 14 of 15
-(``registers`` 20 errors, ``core_reset`` 26); ``read_data_stable`` failed
+``PRIORITY_LO`` (written as all ones) 11 of 12 and ``ACCEPT_COUNT`` 15 of 15
+(``registers`` 20 errors, ``core_reset`` 26, each a read of 0); ``read_data_stable`` failed
 31 and 34 times in those two runs; ``hold_stable`` failed 30 times in the
 held-write sweep of ``both_resets`` (39 writes held through a core reset
 with a register port reset around its release) and 3 times in
