@@ -138,7 +138,7 @@ report_checks -path_delay max -through $moved_pins -format full_clock_expanded -
 puts "fix: worst hold path through a moved pin"
 report_checks -path_delay min -through $moved_pins -format full_clock_expanded -digits 1
 set report [open $reports/metal2_register_slack.txt w]
-puts $report "# Crossing registers of the fixed layout at SS with its parasitics: D pin setup and hold slack in ps"
+puts $report "# Crossing registers of the fixed layout with its parasitics: D pin setup slack at SS, hold slack the worse of SS and FF, in ps"
 foreach inst [$block getInsts] {
   if {[regexp {^u_regs\.read_data|^u_cfg_if\.hold_} [$inst getName]]} {
     set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/D]

@@ -88,19 +88,23 @@ net before and after and its reason.
 ``eco/metal2/start_slack.tcl`` read the start's SS slack with its parasitics
 before the edit (``reports/metal2_start_slack.txt``). The margin of each
 choice is the slack of the gate whose pin moves, at its output, before the
-change, against what the move can cost:
+change, against what the move can cost. The last column is the finish
+stage's timing of the fixed layout with its parasitics
+(``reports/metal2_register_slack.txt``): setup at SS, and hold the worse of
+SS and FF, since that session loads both corners.
 
 ====================================  ===========================  ===========  ============================
-Choice                                Pins                         Start slack  After (flow's timing, SS)
+Choice                                Pins                         Start slack  After (finish's timing)
 ====================================  ===========================  ===========  ============================
 read data: load and access terms      ``_1721_``/B, ``_1738_``/B   95.2 ps      bit 1's D pin 90.5 ps (95.2
 (OR2, AND2) take their reset-free     to the terms' own inputs,    (bit 1)      at the start); every other
 drivers; ``_1774_``/B to its tie      ``_1774_``/B to                           bit but 2 has 93.2 ps or more
                                       ``spare_net_37_lo``
-read data: last gates of bits 6, 14,  A1 and B1 of ``_2040_``,     205.3 to     94.1 ps hold and 205 ps
-22, 28, 30 (AO22): reset inputs to    ``_2156_``, ``_2282_``,      252.7 ps     setup at the least on these
-the other term's own signal           ``_2359_``, ``_2375_``                    bits (drivers 66 to 71 ps
-                                                                                hold at the start)
+read data: last gates of bits 6, 14,  A1 and B1 of ``_2040_``,     205.3 to     195.2 ps setup at the least
+22, 28, 30 (AO33, AO32): reset        ``_2156_``, ``_2282_``,      252.7 ps     on these bits; hold 33.2 ps
+inputs to the other term's own        ``_2359_``, ``_2375_``       setup        at the least over SS and FF
+signal                                                                          (the new drivers had 66.4
+                                                                                to 71.0 ps of hold at SS)
 hold registers: 44 last gates (AO32)  A3 to ``u_cfg_if._008_``,    2,088.7 ps   hold registers 2,004.2 ps
 take the enable (``_008_``) on their  the enable that A1 reads     setup, 32.7  setup, 7.0 ps hold at the
 reset input                                                        ps hold      least (``hold_data[17]``,
