@@ -58,7 +58,12 @@ core reset's assertion read 0 for ``REVISION`` 10 of 10, ``ID`` 10 of 10,
 held-write sweep of ``both_resets`` (39 writes held through a core reset
 with a register port reset around its release) and 3 times in
 ``cfg_reset``. ``runs/r19_diagnosis_excerpts.rst`` has excerpts of these
-runs. In the simulator, on the same copy with the bench as it stood before
+runs, which were made by hand; ``make metal2-diagnosis`` then ran the script
+on the working build of commit 955daf0 and gave the same counts, ending
+``diagnose: the fault of 1.3 shows in every run``. Given the 1.4 sources in place of 1.3's
+(``eco/metal2/diagnose_1_3.sh build/rab_metal2 build/rab_metal2 ...``), the
+script failed as it must: neither assertion fired in any of the four runs,
+and it ended ``diagnose: FAILED``. In the simulator, on the same copy with the bench as it stood before
 its spray-ordering change (which does not touch the sweeps), the counts were
 alike: 10, 10, 12 and 14 reads of 0, and both assertions firing in the same
 runs. With only one of the two RTL fixes taken out of 1.4, only its own
