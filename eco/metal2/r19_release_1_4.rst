@@ -41,7 +41,9 @@ sign-off lines are in ``runs/r19_signoff_excerpts.rst``. CI (``bash .ci/run``) p
 environment and HOME, at ``CI_THREADS=8``, in 18 minutes 47 seconds of wall
 time, every step passing (the five function sets of releases 1.0 to 1.4 at
 one thread each beside the flow lane); three extra DRC draws of 2 threads
-each ran beside it on the same machine.
+each ran beside it on the same machine. On commit 881b112, which adds the
+records and the diagnosis target, CI passed in the same way at the default
+``CI_THREADS=12`` in 11 minutes 57 seconds, with nothing else running.
 
 Diagnosis
 ---------
