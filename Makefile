@@ -670,12 +670,189 @@ metal2-spares: $(M2)/final.gds scripts/spare_report.py
 	    > $(M2)/reports/spare_report.txt || { cat $(M2)/reports/spare_report.txt; exit 1; }
 	cat $(M2)/reports/spare_report.txt
 
+# Release 2.0: the grade's second base
+# A new implementation from RTL in the footprint of release 1.4: the 1.4 copy (rtl/ with the 1.1, 1.3 and 1.4
+# patches), then base2/rab_base2.patch (RTL and testbench) on it. Synthesis and every layout stage are the grade's,
+# but for the scan stitching of the placement stage, read from base2/. The start is the routed DEF of 1.4 as make
+# rebuilds it: the base draws the pins of fast/rab_fast_pins.txt, which must equal that DEF's.
+B2 := build/rab_base2
+B2_PATCH := base2/rab_base2.patch
+B2_RTL := $(RTL:%=$(B2)/src/%)
+B2_CONFIG := signoff/rab_base2.toml
+B2_HANDOFF := $(B2)/handoff
+B2_SEARCH := --search base2 --search fast --search flow --search constraints
+
+.PHONY: base2-source base2-synth base2-start base2-place base2-layout base2-handoff base2-handoff-update base2-checks \
+        base2-gate-report base2-floorplan-check base2-scan-shift base2-xcheck base2-handoff-check \
+        base2-spares base2-picture base2-trace base2-ci-flow base2-early signoff-1.4
+
+base2-source: $(B2)/src/.patched
+base2-synth: $(B2)/1_synth.v
+base2-place: $(B2)/3_place.odb
+base2-layout: $(B2)/final.gds $(VIEW_CORNERS:%=$(B2)/final_%.lib)
+
+$(B2)/.source.inputs: FORCE
+	@mkdir -p $(B2)
+	@$(STAMP) $@ $(sort $(wildcard rtl/*.sv rtl/sim/*.sv tb/*)) $(ECO_PATCH) $(M1_PATCH) $(M2_PATCH) $(B2_PATCH)
+
+$(B2)/src/.patched: $(B2)/.source.inputs
+	rm -rf $(B2)/src
+	mkdir -p $(B2)/src
+	cp -r rtl tb $(B2)/src/
+	patch -d $(B2)/src -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(B2)/src -p1 -s --no-backup-if-mismatch < $(M1_PATCH)
+	patch -d $(B2)/src -p1 -s --no-backup-if-mismatch < $(M2_PATCH)
+	patch -d $(B2)/src -p1 -s --no-backup-if-mismatch < $(B2_PATCH)
+	touch $@
+
+$(B2)/.1_synth.inputs: $(B2)/src/.patched FORCE
+	@$(STAMP) $@ $(B2_RTL) $(FAST_SYNTH_SCRIPT) constraints/rab_fast_func.sdc --text "$(TOOL_VERSIONS)"
+
+$(B2)/1_synth.v: $(B2)/.1_synth.inputs
+	@mkdir -p $(B2)/logs
+	$(call synthesize_with,$(FAST_SYNTH_SCRIPT),constraints/rab_fast_func.sdc,$(B2_RTL),$(B2)) $(call log,1_synth,$(B2))
+
+# Stages: the grade's scripts, and the base's placement stage with its own stitching
+base2_script = $(if $(wildcard base2/$(1).tcl),base2/$(1).tcl,fast/$(1).tcl)
+define base2_stage
+$(B2)/.$(1).inputs: $(2) FORCE
+	@$$(STAMP) $$@ $(2) $(call base2_script,$(1)) $(FAST_SDC) fast/rab_fast_pins.txt $(B2_SEARCH) --text "$$(TOOL_VERSIONS)"
+endef
+$(eval $(call base2_stage,2_floorplan,$(B2)/1_synth.v))
+$(eval $(call base2_stage,3_place,$(B2)/2_floorplan.odb))
+$(eval $(call base2_stage,4_cts,$(B2)/3_place.odb))
+$(eval $(call base2_stage,5_route,$(B2)/4_cts.odb))
+$(eval $(call base2_stage,6_eco,$(B2)/5_route.odb))
+$(eval $(call base2_stage,7_finish,$(B2)/6_eco.odb))
+
+$(B2)/%.odb: $(B2)/.%.inputs
+	@mkdir -p $(B2)/logs $(B2)/reports
+	$(call layout,$(call base2_script,$*),,$(B2)) $(call log,$*,$(B2))
+
+$(B2)/final.gds: $(B2)/.7_finish.inputs
+	@mkdir -p $(B2)/logs
+	$(call layout,fast/7_finish.tcl,,$(B2)) $(call log,7_finish,$(B2))
+
+$(B2)/final_%.lib: $(B2)/final.gds fast/7_views.tcl
+	$(call layout,fast/7_views.tcl,RAB_VIEW_CORNER=$*,$(B2)) $(call log,7_views_$*,$(B2))
+
+# The footprint start: the routed DEF of 1.4 as make rebuilds it at eight threads, whose pins the base draws
+base2-start: $(B2)/.start
+
+$(B2)/.start: $(M2)/final.gds base2/rab_base2_start.txt scripts/check_start.py scripts/pins_from_def.py fast/rab_fast_pins.txt
+	@mkdir -p $(B2)
+	python3 scripts/check_start.py base2/rab_base2_start.txt --threads $(THREADS) \
+	    --stamps '.1_synth.inputs' --stamps '.metal2.inputs'
+	python3 scripts/pins_from_def.py $(M2)/final.def $(B2)/start_pins.txt
+	diff fast/rab_fast_pins.txt $(B2)/start_pins.txt
+	touch $@
+
+# Hand-off views of release 2.0, built into $(B2_HANDOFF) and committed in handoff/base2/
+base2-handoff: $(TEXT_VIEWS:%=$(B2_HANDOFF)/%) $(B2_HANDOFF)/rab_gate_report.txt
+	cp $(B2)/final.gds $(B2_HANDOFF)/rab.gds
+	cp $(B2)/final.odb $(B2_HANDOFF)/rab.odb
+	cp $(B2)/final.v $(B2_HANDOFF)/rab.v
+	cp $(B2)/final.spef $(B2_HANDOFF)/rab.spef
+
+$(B2_HANDOFF)/rab.lef: $(B2)/final.gds scripts/handoff_view.py
+	@mkdir -p $(B2_HANDOFF)
+	python3 scripts/handoff_view.py $(B2)/final.lef $@
+
+$(B2_HANDOFF)/rab_%.lib: $(B2)/final_%.lib scripts/handoff_view.py
+	@mkdir -p $(B2_HANDOFF)
+	python3 scripts/handoff_view.py $< $@
+
+$(B2_HANDOFF)/rab_pin_order.txt: $(B2)/final.gds scripts/handoff_view.py
+	@mkdir -p $(B2_HANDOFF)
+	python3 scripts/handoff_view.py $(B2)/pin_order.txt $@
+
+$(B2_HANDOFF)/rab_%.sdc: $(B2)/final.gds fast/handoff_sdc.tcl $(FAST_SDC)
+	@mkdir -p $(B2_HANDOFF)
+	$(call layout,fast/handoff_sdc.tcl,RAB_MODE=$*,$(B2)) $(call log,handoff_sdc_$*,$(B2))
+
+$(B2_HANDOFF)/rab_gate_report.txt: $(B2)/reports/gate_report.txt
+	@mkdir -p $(B2_HANDOFF)
+	cp $< $@
+
+base2-handoff-update: $(TEXT_VIEWS:%=$(B2_HANDOFF)/%) $(B2_HANDOFF)/rab_gate_report.txt
+	@mkdir -p handoff/base2
+	cp $^ handoff/base2/
+
+# Picture of the base for the README and run records
+base2-picture: $(B2)/final.gds scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(B2)/final.def --out runs/layout_base2.png \
+	    --lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	          $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+# The project's own checks on the base's layout
+base2-checks: base2-floorplan-check base2-scan-shift base2-gate-report base2-xcheck base2-handoff-check \
+              base2-spares base2-trace
+
+base2-gate-report: $(B2)/reports/gate_report.txt
+
+$(B2)/reports/gate_report.txt: $(B2)/final.gds fast/gate_report.tcl scripts/gate_report.py scripts/check_clock_targets.py
+	$(call layout,fast/gate_report.tcl,RAB_MODE=func RAB_DB=$(B2)/final.odb,$(B2)) $(call log,gate_report_func,$(B2))
+	$(call layout,fast/gate_report.tcl,RAB_MODE=shift RAB_DB=$(B2)/final.odb,$(B2)) $(call log,gate_report_shift,$(B2))
+	echo "# Regional gates of release 2.0 at SS in func, and the clock targets in func and shift" > $@.part
+	python3 scripts/gate_report.py --reports $(B2)/reports >> $@.part || { cat $@.part; exit 1; }
+	python3 scripts/check_clock_targets.py --reports $(B2)/reports >> $@.part || { cat $@.part; exit 1; }
+	cat $@.part
+	mv $@.part $@
+
+base2-handoff-check: $(B2_HANDOFF)/rab_func.sdc $(B2_HANDOFF)/rab_shift.sdc fast/handoff_sdc_check.tcl
+	$(call layout,fast/handoff_sdc_check.tcl,,$(B2)) $(call log,handoff_check,$(B2))
+	grep -E "^(func|shift) " $(B2)/logs/handoff_check.log
+
+# The floorplan check with the base's scan rules in place of the grade's (base2/check_scan.py): balanced chains,
+# lockup latches at the branch steps, the chain ends' clocks and the synchronizer rule
+base2_scan_check = python3 base2/check_scan.py --def $(1) --chains $(B2)/scan_chains.txt --spares spare_ --scan-vt L,SL $(2)
+
+base2-floorplan-check: $(B2)/final.gds
+	$(call base2_scan_check,$(B2)/final.def)
+
+base2-scan-shift: $(B2)/final.gds
+	$(call scan_shift,$(B2)/scan_shift,$(B2)/final.v,$(B2)/scan_chains.txt)
+
+base2-xcheck: $(B2)/src/.patched
+	tools/xcheck/xcheck.sh build/xcheck_base2 $(B2)/src/rtl $(B2)/src/tb
+
+base2-spares: $(B2)/final.gds scripts/spare_report.py
+	python3 scripts/spare_report.py $(B2)/final.def > $(B2)/reports/spare_report.txt || { cat $(B2)/reports/spare_report.txt; exit 1; }
+	cat $(B2)/reports/spare_report.txt
+
+# No reset pin in the cones of the register port's crossing registers, as in the fix of 1.4
+base2-trace: $(B2)/final.gds eco/metal2/trace_cones.tcl eco/metal2/cones.tcl
+	$(call layout,eco/metal2/trace_cones.tcl,RAB_TRACE_DB=$(B2)/final.odb RAB_TRACE_OUT=$(B2)/reports/trace_final.txt \
+	    RAB_TRACE_EXPECT_NONE=1,$(B2)) $(call log,trace_final,$(B2))
+	tail -1 $(B2)/logs/trace_final.log
+
+# CI of the base: flow through placement, its checks and early sign-off
+$(B2)/3_place.def: $(B2)/3_place.odb
+
+base2-ci-flow: $(B2)/3_place.def fast/ci_check.tcl $(FAST_SDC)
+	$(call layout,fast/ci_check.tcl,RAB_MODE=func,$(B2)) $(call log,ci_check_func,$(B2))
+	$(call layout,fast/ci_check.tcl,RAB_MODE=shift,$(B2)) $(call log,ci_check_shift,$(B2))
+	$(call base2_scan_check,$(B2)/3_place.def,--scan-only)
+	$(call equivalence,$(B2)/equiv,$(B2)/3_place.v,$(B2)/synth_stages,$(B2_RTL)) $(call log,equiv,$(B2))
+	$(call scan_shift,$(B2)/scan_shift_place,$(B2)/3_place.v,$(B2)/scan_chains.txt)
+
+base2-early: $(B2)/3_place.def
+	signoff run $(B2_CONFIG) -j $(THREADS) --early $(B2)/3_place.def --out build/signoff/rab_base2_early
+
 # Sign-off
-# Release 1.4 is signed off: 1.0 rebuilt to its hash, the 1.1 ECO on it, the grade and the 1.3 change each rebuilt
-# to its hash, then the fix on the 1.3 layout, its hand-off views, its configuration and the project's own checks
-# on its layout. SIGNOFF_FLAGS takes --record for the run of record and --release for a release.
+# Release 2.0 is signed off: 1.0 rebuilt to its hash, the 1.1 ECO on it, the grade, the 1.3 change and the 1.4 fix
+# each rebuilt to its hash, then the base from RTL in the footprint of the 1.4 layout, its hand-off views, its
+# configuration and the project's own checks on its layout. SIGNOFF_FLAGS takes --record for the run of record and
+# --release for a release.
 signoff: finish eco-synth eco-layout fast-start fast-layout metal1-synth metal1-start metal1-layout metal2-synth \
-         metal2-start metal2-layout metal2-handoff
+         metal2-start metal2-layout base2-start base2-synth base2-layout base2-handoff
+	signoff run $(B2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) base2-checks
+
+# Release 1.4 on its own build: 1.0, the 1.1 ECO, the grade, the 1.3 change, the 1.4 fix, its hand-off views, its
+# configuration and the project's own checks on its layout
+signoff-1.4: finish eco-synth eco-layout fast-start fast-layout metal1-synth metal1-start metal1-layout metal2-synth \
+             metal2-start metal2-layout metal2-handoff
 	signoff run $(M2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) metal2-checks
 
