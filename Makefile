@@ -684,7 +684,7 @@ B2_SEARCH := --search base2 --search fast --search flow --search constraints
 
 .PHONY: base2-source base2-synth base2-start base2-place base2-layout base2-handoff base2-handoff-update base2-checks \
         base2-gate-report base2-floorplan-check base2-scan-shift base2-xcheck base2-handoff-check \
-        base2-spares base2-picture base2-trace base2-ci-flow base2-early signoff-1.4
+        base2-spares base2-picture base2-trace base2-ci-flow base2-early base2-diagnosis base2-seed-sweep signoff-1.4
 
 base2-source: $(B2)/src/.patched
 base2-synth: $(B2)/1_synth.v
@@ -825,6 +825,19 @@ base2-trace: $(B2)/final.gds eco/metal2/trace_cones.tcl eco/metal2/cones.tcl
 	$(call layout,eco/metal2/trace_cones.tcl,RAB_TRACE_DB=$(B2)/final.odb RAB_TRACE_OUT=$(B2)/reports/trace_final.txt \
 	    RAB_TRACE_EXPECT_NONE=1,$(B2)) $(call log,trace_final,$(B2))
 	tail -1 $(B2)/logs/trace_final.log
+
+# The settling edge cases of the 2.0 bench on the 1.4 sources, which must fail at the upper edge, and on 2.0's,
+# which must pass (outside sign-off and CI)
+base2-diagnosis: $(M2)/src/.patched $(B2)/src/.patched base2/diagnose_1_4.py
+	$(call cell_models,$(B)/cells)
+	SIMULATE='$(SIMULATE)' python3 base2/diagnose_1_4.py $(M2)/src $(B2)/src build/diagnosis_1_4
+
+# The register and reset runs of the 2.0 bench at seeds 1 to 20 in both simulators (outside sign-off and CI; the
+# Verilator build takes about 25 minutes)
+base2-seed-sweep: $(B2)/src/.patched base2/seed_sweep.py
+	$(call cell_models,$(B)/cells)
+	SIMULATE='$(SIMULATE)' python3 base2/seed_sweep.py --rtl $(B2)/src/rtl --bench $(B2)/src/tb \
+	    --build build/seed_sweep_base2 --threads $(THREADS)
 
 # CI of the base: flow through placement, its checks and early sign-off
 $(B2)/3_place.def: $(B2)/3_place.odb
