@@ -1,4 +1,5 @@
-# Placement of release 2.0: the grade's stage, with balanced scan chains and lockup latches (base2/scan_stitch.tcl) and a finer grid of spare clusters over the register block (base2/spares.tcl)
+# Placement of release 2.0: the grade's stage, with balanced scan chains and lockup latches (base2/scan_stitch.tcl)
+# and a finer grid of spare clusters over the register block (base2/spares.tcl)
 
 source fast/fast_common.tcl
 read_db $build/2_floorplan.odb
