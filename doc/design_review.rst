@@ -652,3 +652,95 @@ commit 98f7337) and in the bench runs of its run record
      - minor
      - CI runs its independent steps side by side at pinned thread counts.
      - The CI time recorded with the release
+
+Review of the second base's plan (release 2.0)
+----------------------------------------------
+
+Release 2.0 builds the grade afresh from RTL in the footprint of 1.4, ends
+settling inside the specification's window, finds the cause of the
+simulator's seed-dependent ``registers`` failures and balances the scan
+chains. Its plan was reviewed before the work began, hunting failures in
+ordinary operation, at limits and mode changes, and against the budgets.
+The failing cases are those of that review; the covering tests ran in the
+release run (r23) and in the runs of the records r20 to r22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A cell offered in cycle c is judged by the settling state of cycle
+       c + 1, and settling may end from 16L to 16L + 16. With L = 2 and the
+       counter running, 1.4 ends settling in cycle 35 + k for tick phase
+       k, so planned cases at cycles 31 and 49 pass on 1.4 in every phase;
+       its real misses are offers in cycles 47 (k = 14, 15) and 48
+       (k = 15). A correct fix ending in cycle 32 would fail the planned
+       lower case.
+     - serious
+     - The bench judges an offer in cycle 16L - 2 by the settling rules and
+       one in 16L + 15 by the ordinary rules, in every phase, at L = 1, 2
+       and 32; the phase is read from the cycle in which settling ended.
+     - The settling edge cases at the end of the ``edges`` run (243
+       checks); ``make base2-diagnosis``, 19 failing on the 1.4 sources,
+       at the upper edge in 2 of 16 running phases at each L (r20)
+   * - B2
+     - The tick counter resets to 0 and runs only while a cell is held or a
+       source settles, both set in the decision stage. After a core reset
+       at L = 2 the counter starts in cycle 3 and ticks in 18, 34 and 50,
+       so settling ends in cycle 50 against 48. A fix that only credits a
+       tick missed between the pins and the decision stage changes nothing
+       here.
+     - serious
+     - The counter also runs while a cell is in the lookup or decision
+       stage, the arbiter gate wakes with a cell in the lookup stage, and
+       the timer load takes one off L when a tick fell in the cell's lookup
+       or decision cycle. Settling ends 16L + 1 to 16L + 16 cycles after
+       the pins; the head timers still count only while a cell is held.
+     - The after-reset and idle-gap cases of the settling edge cases, which
+       fail on 1.4 after a core reset at every L (r20); the
+       ``settle_end_lowering`` sweep with its fixed ends
+   * - B3
+     - The 85 ``cfg_clk`` registers fill only part of a balanced chain, so
+       chain 15 also carries core registers. One that starts on them ends
+       on a core register, so ``test_so[15]`` is driven from ``core_clk``
+       and timed on ``cfg_clk``; one that ends on them breaks the grade's
+       rule that chain 15 starts on ``cfg_clk``.
+     - serious
+     - Chains 0 to 14 end on ``core_clk`` registers; chain 15 runs 470
+       registers of the free trunk, a lockup latch, then the ``cfg_clk``
+       registers, and ends on one. The base's scan check tests each
+       chain's last register's clock.
+     - ``base2/check_scan.py`` (chain ends), sign-off ``crossings`` and
+       ``sdc`` on the base's layout (r22, r23)
+   * - B4
+     - A lockup latch's D pin is a live load in functional mode. A branch
+       change right after a synchronizer's first stage
+       (``u_request_sync`` on the free branch, ``u_acknowledge_sync`` and
+       ``u_core_reset_sync`` on the ``cfg_clk`` tree) gives that stage a
+       second load, and sign-off's crossing check fails after layout.
+     - serious
+     - The stitching finds the early stages by their data (a register fed
+       from another domain's register, 153 of them) and by name (every
+       stage but the last of a synchronizer), ends no chain and no
+       stretch before a latch on one, and the base's check tests it. The
+       latches are allowed latches in ``signoff/rab_base2.toml``, with
+       their reason.
+     - ``base2/check_scan.py`` (synchronizer rule, seen failing with chain
+       15 ending on the acknowledge first stage); sign-off ``crossings``
+       and ``structure`` on the base's layout (r22, r23)
+   * - B5
+     - ``make signoff-1.4`` and the earlier targets run the shared
+       floorplan and scan check on the grade's chains (85 to 822, one
+       region each), which the base's rules must fail.
+     - minor
+     - The base's rules are in ``base2/check_scan.py``, which imports the
+       shared check and puts its own chain rules in place of the grade's;
+       ``scripts/check_floorplan.py`` is unchanged.
+     - ``base2/check_scan.py`` seen failing on the 1.4 layout's chains
+       (chain lengths, r22); the shared check unchanged in
+       ``make signoff-1.4``

@@ -7,8 +7,9 @@ grid. This note lists what chip integration receives and what it must
 provide. The behaviour at the ports is in the interface specification.
 
 Figures in this note come from the release run of release 1.1 (run r14),
-and those of the speed grade from its release run (run r17), the sign-off
-runs of record named in the README, unless a line names another source.
+those of the speed grade from its release run (run r17) and those of
+release 2.0 from its run of record (r23), the sign-off runs of record named
+in the README, unless a line names another source.
 
 Release 1.1
 -----------
@@ -190,6 +191,63 @@ takes 1.4 unchanged. The netlist, SPEF and timing views are new, and
 text views are committed in ``handoff/metal2/``. The fix takes three more
 spares, so 540 of 564 stay free.
 
+Release 2.0: the grade's second base
+------------------------------------
+
+Release 2.0 is a new base of the 1.1875 GHz grade, built from RTL in the
+footprint of release 1.4. It reads 0x00010200 in ``REVISION`` (major
+release 2, minor 0, bit 16 for the grade), so software tells it from 1.4
+(0x00010104), 1.3 (0x00010103) and earlier releases (0). It carries every
+change of 1.1 to 1.4 (``OUTSTANDING``, ``REVISION`` and the register port
+fix), and changes three things:
+
+- Settling ends within the specification's window, 16L to 16L + 16 cycles
+  after the synchronizing cell was at the pins, in every phase of the timer
+  tick and also after a core reset or an idle gap (erratum E1 of 1.0 to
+  1.4 in the interface specification). Nothing else at the ports moves.
+- The scan chains are balanced: 16 chains of 549 to 557 registers (a
+  pattern loads in 557 shift cycles, against 822 on 1.2 to 1.4), with 5
+  lockup latches where a chain passes from one clock branch to another.
+  Chains 0 to 14 end on ``core_clk`` registers and chain 15 on the
+  ``cfg_clk`` registers, so ``test_so[15]`` keeps its ``cfg_clk`` budget.
+  The chain order is in ``build/rab_base2/scan_chains.txt``.
+- Placement, clock tree, wiring and the 588 spare cells (49 clusters, 1.11%
+  of the placed cells, every cell within 21.1 um of a cluster) are new. A
+  later metal-only change starts from this layout.
+
+The LEF is pin for pin that of 1.4 (all 731 pins with the same layer and
+shapes; only the place of the supply pins in the file differs), and the
+outline, pin order and ports are those of 1.4 (sign-off ``frozen``), so a
+floorplan made for 1.4 takes 2.0 unchanged. The timing views, netlist and
+SPEF are new; ``make base2-handoff`` builds them into
+``build/rab_base2/handoff`` and the text views are committed in
+``handoff/base2/``.
+
+The figures below are from the run of record of 2.0 (r23), beside those of
+1.4 (r19).
+
+=================================  ===============  ===============
+Figure                             Release 1.4      Release 2.0
+=================================  ===============  ===============
+setup slack, SS                    +43.4 ps         +23.1 ps
+hold slack, SS and FF              +7.8 ps          +9.6 ps
+insertion, func and shift          307.9, 324.7 ps  314.3, 330.7 ps
+skew, both modes                   49.8 ps          58.0 ps
+least gate enable slack            74.0 ps          49.9 ps
+placed cells                       51,878           52,756
+cell area without macros           7,412 um2        7,473 um2
+SLVT share of cells                7.5%             4.4%
+static IR drop, worst rail         0.62%            0.62%
+power on the spray workload, TT    61.6 mW          61.4 mW
+scan chains                        85 to 822        549 to 557
+spare cells free                   540 of 564       588 of 588
+=================================  ===============  ===============
+
+The least enable slack is that of the arbiter region's gate
+(``u_arb_gate``), whose enable now also takes a cell in the lookup stage,
+so that the tick counter can run from the cell's first cycle in the block;
+which input its worst path starts from was not reported.
+
 Hand-off views
 --------------
 
@@ -359,6 +417,22 @@ On the 32-source spray workload of the testbench the block takes 58.4 mW at
 TT, of which 39.0 mW are the SRAM macros (as their views and the stated
 macro powers give them), 3.9 mW the clock tree and 1.1 mW leakage.
 
+Errata and software guidance
+----------------------------
+
+The interface specification lists the errata of earlier releases.
+
+- E1, settling ends late (1.0 to 1.4, fixed in 2.0). An older cell that
+  reaches the pins 16L + 15 or 16L + 16 cycles after a source's
+  synchronizing cell can still be accepted and lower E[s], where the
+  specification calls for a window drop. The cell then leaves in order
+  ahead of the rest, and ``ACCEPT_COUNT`` and ``WINDOW_DROP_COUNT`` differ
+  from the specification by that cell. Software needs no action; a test
+  that checks the exact end of settling on these releases must allow
+  2 cycles more.
+- E2, register transfers across a reset (1.0 to 1.3, fixed in 1.4): see
+  release 1.4 above for the guidance.
+
 Known weaknesses
 ----------------
 
@@ -368,4 +442,59 @@ Known weaknesses
 - A run of writes to one bank in every cycle starves that bank's reads
   until the run ends (finding F1 of the design review). A single-port bank
   cannot avoid it, and the interface specification states it.
-- The shift insertion keeps 17 ps to its 350 ps limit.
+- The shift insertion keeps 17 ps to its 350 ps limit in 1.1, 25 ps in 1.2
+  to 1.4 and 19.3 ps in 2.0. The ``scan_clk`` port buffer, which sign-off's
+  electrical check requires, costs 18 ps of it (run r11).
+- The DRC deck runs on a sample of the die's windows, and the stock markers
+  in 15 rules that the kit's own blocks break are not judged by sign-off.
+  Sign-off's DRC sample of the 1.4 release run held 2 of the 12 windows
+  that the 1.3 and 1.4 changes touch; nine more draws held all 12, each
+  clean. The sample of 1.3 held 39 of the 710 wiring paths of its change.
+  Outside the sampled windows the metal-only changes were checked only by
+  the router's rule check over their area.
+- Three mutants of the control logic survive in every release: the
+  late-cell guard and the read-pipe valid reset, which no input reaches (an
+  assertion checks each claim in every run), and bit 27 of an event counter,
+  which needs 2^27 events. The plan gives the reasons.
+- Sign-off's Verilator runs pass the same seed (1) to every run. The 2.0
+  bench follows the simulator's seed, and other seeds run only in
+  ``make base2-seed-sweep`` (run r21). Reseeding changed the stimulus of
+  every run of the 2.0 bench, also at seed 1.
+- The clear in traffic of the ``registers`` run cannot see the core cycle
+  of the clear at the pins, so a design that got the "clear wins" rule
+  wrong by one cycle would still pass it.
+- The settling edge cases take the tick phase from the cycle in which
+  settling ended, which rests on settling ending on a tick. They run at
+  ``SETTLE_TIME`` 1, 2 and 32; a scratch run also tried 3, 100 and 255.
+- The hand-off SDCs choose their reference pin by corner through the Tcl
+  variable ``rab_corner``, so a session must load one corner, as sign-off
+  does. Their budgets follow the flow's SPEF, whose reference pins differ
+  slightly from those of sign-off's own extraction.
+- The Python reference model leaves the head timeout out, and its grant
+  timing is a window rather than exact cycles. It checks ``OUTSTANDING``
+  only where the count is still, after a vector case has drained.
+- The ``OUTSTANDING`` read window is wide by design (19 to 20 ``core_clk``
+  cycles, with the read sampled 4 to 5 cycles in), so a sampling point up to
+  about 14 cycles later would still pass the testbench. Bit 7 of the count
+  never rises, because ``CREDIT_LIMIT`` stops at 127. Reads whose window
+  spans a core reset are checked only against the whole window.
+- Release 1.0 placed no spare cells, so the ECO of 1.1 added 22 cells and was
+  not a metal-only change.
+- The 1.3 change's wiring has 23 overlaps where a branch lands along its own
+  net's piece and 13 dead-end pieces that served removed pins (none above
+  M4), and the scratch route of 1.4 left 38 spacing markers, none in the
+  final layout's check, that were not explained further.
+- The rtl check of releases 1.2 and 1.3 proves every compare point but five,
+  ``u_regs.counter_increment[24]`` to ``[28]``, which rest on 20,000 random
+  cycles; the equiv check proves every point against the synthesized
+  netlist.
+- The grade's spare clusters in the channel slots stand in spots that the
+  floorplan keeps free in the slots' density caps, set by hand as FIRM.
+- The pipeline model (``make model``) needs Rumur, which CI does not
+  install. It last ran for release 1.2 (run r17); the 2.0 settling fix
+  reads no state earlier, so the model was not run again.
+- The LEFs of 1.3, 1.4 and 2.0 have the same 731 pins and shapes as 1.2's,
+  but list the supply pins at another place in the file.
+- Chain 15 of 2.0 steps from the ingress registers in the west to the
+  ``cfg_clk`` registers in the south, a hop of about 90 um that the order
+  with the fewest branch steps brings.

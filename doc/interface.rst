@@ -124,6 +124,15 @@ taken when a source synchronizes, so a write changes only later settling
 periods. With the default of 32 ticks, the first cell of a source leaves at
 least 512 cycles after the source synchronized.
 
+Counted from the cycle in which the synchronizing cell is at the pins as
+cycle 0, settling therefore ends between cycles 16L and 16L + 16 for
+``SETTLE_TIME`` = L. A cell offered in cycle 16L - 2 or earlier is judged by
+the settling rules, one offered in cycle 16L + 15 or later by the ordinary
+rules, and one in between by either. This holds in release 2.0 in every
+phase of the timer tick, also when the block was idle or has just left a
+core reset. Releases 1.0 to 1.4 end settling up to 2 cycles late (erratum
+E1).
+
 Resynchronization
 ~~~~~~~~~~~~~~~~~
 
@@ -312,7 +321,8 @@ Revision
 ``REVISION`` at 0x006 tells software which release of the block it runs on.
 It is read-only. Bits [7:0] hold the minor release, bits [15:8] the major
 release, bit 16 is set for the 1.1875 GHz speed grade, and bits [31:17] read
-0. Release 1.3 reads 0x00010103 and release 1.4 reads 0x00010104. The value is
+0. Release 1.3 reads 0x00010103, release 1.4 reads 0x00010104 and release
+2.0 reads 0x00010200. The value is
 a constant of the layout: it is the same in every cycle and after every
 reset, and a write to ``REVISION`` is ignored and acknowledged. Releases 1.0,
 1.1 and 1.2 have no register at 0x006 and read 0 there, as at any unused
@@ -336,7 +346,7 @@ Address  Name                      Mode  Reset       Bits
 0x003    ``HEAD_TIMEOUT``          RW    0           [7:0] head timeout in ticks of 16 cycles, 0 disables
 0x004    ``SETTLE_TIME``           RW    32          [7:0] settling time in ticks of 16 cycles, 0 disables
 0x005    ``OUTSTANDING``           RO    0           [7:0] outstanding egress cells (see outstanding count), from release 1.1
-0x006    ``REVISION``              RO    0x00010104  [7:0] minor release, [15:8] major release, [16] 1.1875 GHz grade (see revision), from release 1.3
+0x006    ``REVISION``              RO    0x00010200  [7:0] minor release, [15:8] major release, [16] 1.1875 GHz grade (see revision), from release 1.3
 0x008    ``PRIORITY_LO``           RW    0           [2s+1:2s] priority of source s, for s = 0 to 15
 0x009    ``PRIORITY_HI``           RW    0           [2s-31:2s-32] priority of source s, for s = 16 to 31
 0x010    ``ACCEPT_COUNT``          RC    0           [31:0] accepted cells
@@ -410,8 +420,8 @@ the reset's first 3 ``cfg_clk`` cycles can therefore return 0, or in silicon a
 mix of the value and 0. A write that the core performs as it leaves a core
 reset can, if ``cfg_rst_n`` falls in that window, be performed with part of
 its address and data cleared, so that another register is written. Release
-1.4 fixes both. The integration notes say how software avoids them on the
-earlier releases.
+1.4 fixes both (erratum E2). The integration notes say how software avoids
+them on the earlier releases.
 
 Collisions
 ----------
@@ -448,4 +458,35 @@ With ``test_mode`` high, ``scan_clk`` clocks every register and both
 functional clocks are unused. With ``test_se`` also high, every clock gate is
 open and the registers shift from ``test_si[i]`` to ``test_so[i]`` on 16
 chains. The memories' chip enables are held low in shift. The scan chain order
-is written by the layout flow and handed over with it.
+is written by the layout flow and handed over with it. In release 2.0 each
+chain holds 548 to 558 registers, so a pattern loads in at most 558 shift
+cycles (822 in releases 1.2 to 1.4). Chains 0 to 14 end on ``core_clk``
+registers and chain 15 on the ``cfg_clk`` registers, so in functional mode
+``test_so[15]`` follows ``cfg_clk`` and the others ``core_clk``.
+
+Errata of earlier releases
+--------------------------
+
+Each erratum gives the releases that carry it and the release that fixes
+it. The integration notes say how software avoids each one.
+
+E1. Settling ends late (releases 1.0 to 1.4, fixed in 2.0)
+   Settling ends up to 2 cycles after the window of the settling rules
+   above, 16L + 3 to 16L + 18 cycles after the synchronizing cell was at the
+   pins. The timer loads two cycles after the pins and misses a tick in
+   between, and the tick counter runs only while a cell is held or a source
+   settles, so after a core reset or an idle gap it starts late. An older
+   cell offered in cycle 16L + 15 or 16L + 16 can then still be accepted
+   and pull E[s] back where it must be a window drop. With the counter
+   running this happens in 2 of the 16 tick phases, and after a core reset
+   always (at L = 2, settling ends in cycle 50 against 48).
+
+E2. Register transfers across a reset (releases 1.0 to 1.3, fixed in 1.4)
+   A read acknowledged in a core reset's first 3 ``cfg_clk`` cycles can
+   return 0, and a write that the core performs as it leaves a core reset
+   can be garbled by a register port reset (see resets).
+
+The seed-dependent failures of the testbench's ``registers`` run (seeds 6
+and 9 in Verilator on the 1.4 bench) came from its stimulus, not from the
+block, and are no erratum.
+

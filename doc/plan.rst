@@ -597,3 +597,76 @@ keeps what still joins the rest, so no dead end is left on it, and a net that
 loses every load, such as the released reset fan-out nets, loses all its wire.
 The one net whose lost pin lay behind wire above M4 (bit 2's chosen input) is
 cut after its last piece above M4.
+
+Release 2.0: the grade's second base
+------------------------------------
+
+Release 2.0 is a new base of the 1.1875 GHz grade, built from RTL in the
+footprint of release 1.4, as the next mask set once the part has gathered
+metal fixes. It folds the changes of 1.1, 1.3 and 1.4 into one synthesized
+design, ends settling inside the specification's window, balances the scan
+chains and places fresh spares. Releases 1.0 to 1.4 stay as released and
+buildable: the 1.4 copy of the RTL and testbench takes
+``base2/rab_base2.patch``, and every file of the base that differs from the
+grade's lives in ``base2/``.
+
+Settling
+~~~~~~~~
+
+A source settles for ``SETTLE_TIME`` = L ticks from the cell that
+synchronized it, and the interface specification lets settling end from 16L
+to 16L + 16 cycles after that cell was at the pins. Releases 1.0 to 1.4 end
+it up to 2 cycles late, for two reasons. The settling timer loads in the
+decision stage, two cycles after the pins, so a tick in between is not
+counted. And the tick counter runs only while a cell is held or a source
+settles, both set from the decision stage, so after a core reset or an idle
+gap it starts three cycles after the pins from the value where it stopped:
+after a core reset at L = 2 settling ends in cycle 50 against 48. With the
+counter running it ends in cycle 35 + k for tick phase k.
+
+In 2.0 the counter's run condition also takes a cell in the lookup or
+decision stage, and the arbiter region's clock gate wakes with a cell in
+the lookup stage, so a stopped counter runs from the cycle after the pins and
+ticks within 16 cycles. A flop keeps the last cycle's tick, and the timer
+loads L - 1 in place of L when a tick fell in the cell's lookup or decision
+cycle. Settling then ends 16L + t cycles after the pins, where t (1 to 16)
+is the cycle of the first tick after them, for every phase, counter running
+or stopped, and any L from 1 to 255 (the bench checks 1, 2 and 32; a
+scratch run also tried 3, 100 and 255); L = 0 still disables it. The head
+timers count only while a cell is held, when the counter already ran, so
+their timeouts do not move. The decision stage reads no state a cycle
+earlier, so the pipeline model, which lets settling end on any edge, needs
+no change. The shortest settling period falls from 16L + 3 to 16L + 1
+cycles.
+
+Scan chains
+~~~~~~~~~~~
+
+The grade's chains follow the clock regions, 85 to 822 flops long, so a
+pattern takes 822 shift cycles. The base stitches 16 chains within 1% of the
+mean (548 to 558 flops). The regions are taken in the order arbiter,
+egress, banks 3 to 0, free trunk, ``cfg_clk`` tree, which needs the fewest
+branch steps (5), and each region is walked by location. Where a chain
+passes from one clock branch to another it goes through a lockup latch
+(``DLLx1``, transparent low, named ``scan_lockup_*``) clocked by the branch
+it leaves, so the next flop takes the bit half a cycle later whatever the
+skew between the branches. Chains 0 to 14 end on ``core_clk`` registers.
+Chain 15 runs 470 flops of the free trunk, a latch, then the 85 ``cfg_clk``
+registers, and ends on one, so ``test_so[15]`` stays timed on ``cfg_clk``
+and the others on ``core_clk``. No chain ends on a synchronizer stage other
+than the last, and no latch follows one, because sign-off lets those stages
+feed only the next one; they are found both by their data (a flop fed from a
+flop of the other domain) and by name (every stage of a ``*_sync`` instance
+but the last). The latches are listed as allowed latches in the
+configuration. ``base2/check_scan.py`` holds these rules in place of the
+grade's and fails on the grade's chains.
+
+Spares and flow
+~~~~~~~~~~~~~~~
+
+Synthesis at 842 ps and every layout stage are the grade's, but for the
+placement stage, which stitches as above and lays the spare grid over the
+register block at 10 um in place of 12 um (``base2/spares.tcl``). At 12 um
+the base's tighter register block held only five clusters within 20 um of
+the read-data register, and four spares of a change the size of 1.1's lay
+farther out. The pins are those of 1.4, which equal the grade's.

@@ -10,6 +10,8 @@ detailed routing. The record of run r18, the metal-only change of release
 1.3, is ``eco/metal1/r18_release_1_3.rst``, beside the change's scripts, and
 that of run r19, release 1.4, is ``eco/metal2/r19_release_1_4.rst``; these
 changes have no global route of their own, so their overflow is not given.
+The records of release 2.0 are r20 (diagnosis on the 1.4 sources), r21 (seed
+sweep), r22 (its layouts) and r23 (its release run).
 
 The logs of the runs at commits 88af2c6 and 014faa0 were not kept. Their
 overflow, and the area and cell count of 88af2c6, come from rebuilding each
@@ -287,3 +289,37 @@ from that run's log.
      - 7,412
      - 51,878
      - r19
+   * - release 2.0 RTL through the grade's stages (trial, four threads)
+     - fb752f3 + the 2.0 RTL, uncommitted
+     - finish
+     - +15.3 (flow)
+     - 0
+     - +10.1 (flow)
+     -
+     - 0
+     -
+     -
+     - r22
+   * - release 2.0, balanced chains, the grade's spares
+     - fb752f3 + the base's flow, uncommitted
+     - sign-off slack and electrical; spare report fails (4 spares of a
+       1.1-size change beyond 20 um)
+     - +16.7 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     -
+     - 0
+     -
+     -
+     - r22
+   * - release 2.0, register spare grid at 10 um
+     - 8b96c8b
+     - full sign-off: all passed but rebuilt and record
+     - +23.1 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 70
+     - 0
+     - 7,473
+     - 52,756
+     - r22
