@@ -238,7 +238,7 @@ placed cells                       51,878           52,756
 cell area without macros           7,412 um2        7,473 um2
 SLVT share of cells                7.5%             4.4%
 static IR drop, worst rail         0.62%            0.62%
-power on the spray workload, TT    61.6 mW          61.4 mW
+power on the spray workload, TT    61.6 mW          61.2 mW
 scan chains                        85 to 822        549 to 557
 spare cells free                   540 of 564       588 of 588
 =================================  ===============  ===============

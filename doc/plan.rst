@@ -670,3 +670,26 @@ register block at 10 um in place of 12 um (``base2/spares.tcl``). At 12 um
 the base's tighter register block held only five clusters within 20 um of
 the read-data register, and four spares of a change the size of 1.1's lay
 farther out. The pins are those of 1.4, which equal the grade's.
+
+Verification of 2.0
+~~~~~~~~~~~~~~~~~~~
+
+Every run of 1.4 stays, with ``REVISION`` at its new value, and sign-off
+keeps its twelve runs. The ``edges`` run ends with the settling edge cases
+(``+test=settle_edges`` runs them alone): an older cell offered in cycle
+16L - 2 must lower E[s] and one in 16L + 15 must be a window drop, at
+L = 1, 2 and 32, after a core reset, after idle gaps that stop the counter
+at each of its 16 values, and with the counter running in each of its 16
+phases, and the ``settle_end_lowering`` case is held to the strict outcome
+at both ends. The phase is taken from the cycle in which settling ended,
+since nothing at the pins shows the counter. The bench seeds each of its
+drawing processes from the simulator's seed (``+seed`` overrides), so the
+stimulus follows the seed in both simulators, and the ``registers`` run's
+clear in traffic starts each synchronized source's spray at its E with
+``XOFF_THRESHOLD`` restored, which removes the stall behind Verilator's
+failures at seeds 6 and 9. The ``priority`` run ends with 62 rounds that
+set the age order by single grants and check the order of a held release,
+so that every ordered pair of sources stands at the head of the requesters.
+``make base2-diagnosis`` shows the settling cases failing on the 1.4
+sources and ``make base2-seed-sweep`` runs the register and reset runs at
+seeds 1 to 20 in both simulators; neither is part of sign-off or CI.

@@ -323,3 +323,25 @@ from that run's log.
      - 7,473
      - 52,756
      - r22
+   * - release 2.0, clean checkout (one mutant survived)
+     - f478aa8
+     - SIGNOFF PASS with 29 of 30 mutants; release bars stopped
+     - +23.1 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 70
+     - 0
+     - 7,473
+     - 52,756
+     - r23
+   * - release 2.0, clean checkout
+     - e0559b9
+     - SIGNOFF PASS, release bars
+     - +23.1 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 70
+     - 0
+     - 7,473
+     - 52,756
+     - r23

@@ -18,6 +18,25 @@ rab,setup_slack_ns,0.028673
 rab,synth_cells,43712
 rab,timed_endpoints,38522
 rab,wire_length_um,682732
+rab_base2,bench_cut_through_cycles,9
+rab_base2,bench_cut_through_sustained_cycles,30
+rab_base2,bench_cycles,8352
+rab_base2,bench_egress_permille,991
+rab_base2,bench_workload_end_ns,5173
+rab_base2,bench_workload_start_ns,1805
+rab_base2,cell_area_um2,7473.12
+rab_base2,core_area_um2,26037.8
+rab_base2,die_area_um2,37505.8
+rab_base2,excepted_endpoints,714
+rab_base2,exceptions,14
+rab_base2,hold_slack_ns,0.009592
+rab_base2,max_delays_ns,0.842
+rab_base2,period_ns,0.842
+rab_base2,power_mw,61.2029
+rab_base2,setup_slack_ns,0.023066
+rab_base2,synth_cells,44062
+rab_base2,timed_endpoints,38536
+rab_base2,wire_length_um,673110
 rab_eco1,bench_cut_through_cycles,9
 rab_eco1,bench_cut_through_sustained_cycles,30
 rab_eco1,bench_cycles,8132
