@@ -742,5 +742,5 @@ release run (r23) and in the runs of the records r20 to r22.
        shared check and puts its own chain rules in place of the grade's;
        ``scripts/check_floorplan.py`` is unchanged.
      - ``base2/check_scan.py`` seen failing on the 1.4 layout's chains
-       (chain lengths, r22); the shared check unchanged in
-       ``make signoff-1.4``
+       (chain lengths, r22); ``make signoff-1.4`` passing with the shared
+       check, 18 of 18 (r23)

@@ -1,5 +1,5 @@
 Diagnosis on the 1.4 sources: the settling end and the registers run
-===================================================================
+====================================================================
 
 Before any change of release 2.0, two listed weaknesses of 1.0 to 1.4 were
 run down on the 1.4 sources: the settling end, which the RTL puts up to

@@ -56,7 +56,9 @@ The sign-off verdict, with the notes left out::
    SIGNOFF PASS rab_base2: 30 passed; not applicable: antenna, levels, faults, record
 
 ``runs/signoff.csv`` carries the 19 ``rab_base2`` figures that ``--record``
-wrote.
+wrote. ``signoff run signoff/rab_base2.toml -j 8 --release`` on the same
+build then gave ``SIGNOFF PASS rab_base2: 31 passed; not applicable:
+antenna, levels, faults``, with ``record`` 21 of 21.
 
 Figures against 1.4
 -------------------
@@ -138,3 +140,31 @@ step fails on ``beats`` stuck at 0 for the pairs (17, 5), (3, 20), (20, 3),
 (0, 31) and (30, 31). The ``--release`` run then started on f478aa8's build
 was stopped, and the run of record was made again on e0559b9, where every
 mutant is caught. The design and the draw were not changed.
+
+CI
+--
+
+``bash .ci/run`` in a fresh clone of commit 3824aaa (the records of this
+run on top of e0559b9), with an empty ``HOME`` and the machine otherwise
+idle, at its default ``CI_THREADS`` of 14: 18 of 18 steps passed in 16
+minutes 55 seconds. The six function sets took 10:04 to 11:29 at two
+threads each (2.0's the longest); the 1.0 and grade lane 16:21 at one
+thread (flow 0:38, early sign-off 7:05, the grade's flow 1:17 and early
+sign-off 7:21), and the base's lane 8:46 (flow through placement with its
+checks 1:46, early sign-off 7:00). A first attempt run with the whole
+environment cleared, not only ``HOME``, stopped at once in synthesis,
+which reads the kit's location from ``FLOW_HOME``; it was stopped and
+started again as above.
+
+Release 1.4 on the same build
+-----------------------------
+
+``make THREADS=8 signoff-1.4`` on the same checkout and build afterwards (23
+minutes) gave ``SIGNOFF PASS rab_metal2: 31 passed`` (record 21 of 21), and
+1.4's own checks passed with the shared rules: floorplan and scan check 18
+of 18 on the grade's chains, scan shift, gate report 13 of 13 and clock
+targets 7 of 7, four-state runs, hand-off SDC check, spare report, the
+change report (7 masks) and the cone trace (0 reset pins). ``make
+signoff-1.3`` to ``make signoff-1.0`` were not run in this session; their
+lock, design, bench, coverage and mutant checks passed in CI above, and
+their DEFs were rebuilt to their hashes in the run of record.
