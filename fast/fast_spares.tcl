@@ -1,8 +1,11 @@
 # Spare cell clusters for metal-only ECOs, added after global placement and before legalization
 
 # Grid and cluster contents
+# A placement stage may set its own spare_register_pitch before sourcing this script.
 set spare_pitch 30.0
-set spare_register_pitch 12.0
+if {![info exists spare_register_pitch]} {
+  set spare_register_pitch 12.0
+}
 set spare_register_min_cells 10
 set spare_room_window 5.0
 set spare_candidates 200
