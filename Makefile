@@ -791,7 +791,7 @@ base2-checks: base2-floorplan-check base2-scan-shift base2-gate-report base2-xch
 base2-gate-report: $(B2)/reports/gate_report.txt
 
 $(B2)/reports/gate_report.txt: $(B2)/final.gds fast/gate_report.tcl scripts/gate_report.py scripts/check_clock_targets.py
-	$(call layout,fast/gate_report.tcl,RAB_MODE=func RAB_DB=$(B2)/final.odb,$(B2)) $(call log,gate_report_func,$(B2))
+	$(call layout,fast/gate_report.tcl,RAB_MODE=func RAB_DB=$(B2)/final.odb RAB_ENABLE_START=1,$(B2)) $(call log,gate_report_func,$(B2))
 	$(call layout,fast/gate_report.tcl,RAB_MODE=shift RAB_DB=$(B2)/final.odb,$(B2)) $(call log,gate_report_shift,$(B2))
 	echo "# Regional gates of release 2.0 at SS in func, and the clock targets in func and shift" > $@.part
 	python3 scripts/gate_report.py --reports $(B2)/reports >> $@.part || { cat $@.part; exit 1; }

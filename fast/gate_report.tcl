@@ -65,10 +65,30 @@ foreach iterm [clock_fanout $root] {
 }
 close $sinks_file
 
+# Startpoint of the worst setup path into the gate's enable: the launching cell, or the port
+proc enable_start {gate} {
+  set paths [find_timing_paths -to [get_pins [iterm_name [gate_pin $gate ENA]]] -path_delay max]
+  if {[llength $paths] == 0} {
+    return -
+  }
+  set start [get_property [lindex $paths 0] startpoint]
+  if {![$start is_top_level_port]} {
+    set start [$start instance]
+  }
+  return [plain [get_full_name $start]]
+}
+
 # Regional gates
+# RAB_ENABLE_START=1 adds the enable path's start after its slack. Releases before 2.0 run without it, so
+# their tables stay as they were.
+set with_start [expr {[info exists ::env(RAB_ENABLE_START)] && $::env(RAB_ENABLE_START) eq "1"}]
 if {$mode eq "func"} {
   set gates_file [open $reports/regional_gates.tsv w]
-  puts $gates_file "gate\tclock_arrival_ps\tenable_slack_ps\tleaf_min_ps\tleaf_max_ps\tleaf_skew_ps\tsinks\tmacros\tgclk_load_ff"
+  if {$with_start} {
+    puts $gates_file "gate\tclock_arrival_ps\tenable_slack_ps\tenable_start\tleaf_min_ps\tleaf_max_ps\tleaf_skew_ps\tsinks\tmacros\tgclk_load_ff"
+  } else {
+    puts $gates_file "gate\tclock_arrival_ps\tenable_slack_ps\tleaf_min_ps\tleaf_max_ps\tleaf_skew_ps\tsinks\tmacros\tgclk_load_ff"
+  }
   foreach gate $gates {
     set clock_arrival [get_property [get_pins [iterm_name [gate_pin $gate CLK]]] arrival_max_rise]
     set enable_slack [get_property [get_pins [iterm_name [gate_pin $gate ENA]]] slack_max]
@@ -89,8 +109,12 @@ if {$mode eq "func"} {
     set first [lindex $arrivals 0]
     set last [lindex $arrivals end]
     set load [get_property [get_nets [$gclk getName]] capacitance]
-    puts $gates_file [format "%s\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f\t%d\t%d\t%.2f" [plain [$gate getName]] \
-      $clock_arrival $enable_slack $first $last [expr {$last - $first}] [llength $arrivals] $macros $load]
+    set timing [format "%.2f\t%.2f" $clock_arrival $enable_slack]
+    if {$with_start} {
+      append timing "\t[enable_start $gate]"
+    }
+    puts $gates_file [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%d\t%d\t%.2f" [plain [$gate getName]] \
+      $timing $first $last [expr {$last - $first}] [llength $arrivals] $macros $load]
   }
   close $gates_file
 

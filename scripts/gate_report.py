@@ -19,13 +19,19 @@ def read_gates(path):
         reader = csv.DictReader(handle, delimiter="\t")
         if reader.fieldnames is None or any(c not in reader.fieldnames for c in COLUMNS):
             raise ValueError(f"{path}: expected columns {', '.join(COLUMNS)}")
+        with_start = "enable_start" in reader.fieldnames
         gates = []
         for line, row in enumerate(reader, start=2):
             try:
-                gates.append({c: row[c] if c == "gate" else float(row[c]) for c in COLUMNS})
+                gate = {c: row[c] if c == "gate" else float(row[c]) for c in COLUMNS}
             except (TypeError, ValueError):
                 raise ValueError(f"{path}:{line}: a figure is not a number")
-    return gates
+            if with_start:
+                if not row["enable_start"]:
+                    raise ValueError(f"{path}:{line}: no enable start")
+                gate["enable_start"] = row["enable_start"]
+            gates.append(gate)
+    return gates, with_start
 
 
 def table(rows):
@@ -43,16 +49,19 @@ def main():
     args = parser.parse_args()
 
     try:
-        gates = read_gates(args.reports / "regional_gates.tsv")
+        gates, with_start = read_gates(args.reports / "regional_gates.tsv")
     except (OSError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
 
-    rows = [HEADINGS]
+    rows = [HEADINGS[:3] + ("Enable start",) + HEADINGS[3:] if with_start else HEADINGS]
     for g in gates:
-        rows.append((g["gate"], f"{g['clock_arrival_ps']:.1f}", f"{g['enable_slack_ps']:.1f}",
-                     f"{g['leaf_skew_ps']:.1f}", f"{g['leaf_min_ps']:.1f} to {g['leaf_max_ps']:.1f}",
-                     f"{g['sinks']:.0f}", f"{g['macros']:.0f}", f"{g['gclk_load_ff']:.1f}"))
+        row = [g["gate"], f"{g['clock_arrival_ps']:.1f}", f"{g['enable_slack_ps']:.1f}",
+               f"{g['leaf_skew_ps']:.1f}", f"{g['leaf_min_ps']:.1f} to {g['leaf_max_ps']:.1f}",
+               f"{g['sinks']:.0f}", f"{g['macros']:.0f}", f"{g['gclk_load_ff']:.1f}"]
+        if with_start:
+            row.insert(3, g["enable_start"])
+        rows.append(row)
     print(table(rows))
 
     failures = 0
