@@ -852,6 +852,199 @@ base2-ci-flow: $(B2)/3_place.def fast/ci_check.tcl $(FAST_SDC)
 base2-early: $(B2)/3_place.def
 	signoff run $(B2_CONFIG) -j $(THREADS) --early $(B2)/3_place.def --out build/signoff/rab_base2_early
 
+# Release 2.1: power recovery on the grade's second base
+# The 2.0 copy, then power/rab_power.patch (RTL, and the expected REVISION of the reference model) on it. Synthesis
+# and the routing, ECO and finish stages are the grade's. Placement (scan chains by gate branch, spares) and the
+# clock tree (fine and macro gates) are the release's own, in power/. The start is the routed DEF of 2.0 as make
+# rebuilds it, whose pins the release draws from fast/rab_fast_pins.txt.
+P := build/rab_power
+P_PATCH := power/rab_power.patch
+P_RTL := $(RTL:%=$(P)/src/%)
+P_CONFIG := signoff/rab_power.toml
+P_HANDOFF := $(P)/handoff
+P_SEARCH := --search power --search fast --search flow --search constraints
+
+.PHONY: power-source power-synth power-start power-place power-cts power-layout power-handoff power-handoff-update \
+        power-checks power-gate-report power-floorplan-check power-scan-shift power-xcheck power-handoff-check \
+        power-spares power-picture power-trace power-ci-flow power-early power-seed-sweep power-walk-case \
+        power-walk-base2 signoff-2.0
+
+power-source: $(P)/src/.patched
+power-synth: $(P)/1_synth.v
+power-place: $(P)/3_place.odb
+power-cts: $(P)/4_cts.odb
+power-layout: $(P)/final.gds $(VIEW_CORNERS:%=$(P)/final_%.lib)
+
+$(P)/.source.inputs: FORCE
+	@mkdir -p $(P)
+	@$(STAMP) $@ $(sort $(wildcard rtl/*.sv rtl/sim/*.sv tb/*)) $(ECO_PATCH) $(M1_PATCH) $(M2_PATCH) $(B2_PATCH) $(P_PATCH)
+
+$(P)/src/.patched: $(P)/.source.inputs
+	rm -rf $(P)/src
+	mkdir -p $(P)/src
+	cp -r rtl tb $(P)/src/
+	patch -d $(P)/src -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(P)/src -p1 -s --no-backup-if-mismatch < $(M1_PATCH)
+	patch -d $(P)/src -p1 -s --no-backup-if-mismatch < $(M2_PATCH)
+	patch -d $(P)/src -p1 -s --no-backup-if-mismatch < $(B2_PATCH)
+	patch -d $(P)/src -p1 -s --no-backup-if-mismatch < $(P_PATCH)
+	touch $@
+
+$(P)/.1_synth.inputs: $(P)/src/.patched FORCE
+	@$(STAMP) $@ $(P_RTL) $(FAST_SYNTH_SCRIPT) constraints/rab_fast_func.sdc --text "$(TOOL_VERSIONS)"
+
+$(P)/1_synth.v: $(P)/.1_synth.inputs
+	@mkdir -p $(P)/logs
+	$(call synthesize_with,$(FAST_SYNTH_SCRIPT),constraints/rab_fast_func.sdc,$(P_RTL),$(P)) $(call log,1_synth,$(P))
+
+power_script = $(if $(wildcard power/$(1).tcl),power/$(1).tcl,fast/$(1).tcl)
+define power_stage
+$(P)/.$(1).inputs: $(2) FORCE
+	@$$(STAMP) $$@ $(2) $(call power_script,$(1)) $(FAST_SDC) fast/rab_fast_pins.txt $(P_SEARCH) --text "$$(TOOL_VERSIONS)"
+endef
+$(eval $(call power_stage,2_floorplan,$(P)/1_synth.v))
+$(eval $(call power_stage,3_place,$(P)/2_floorplan.odb))
+$(eval $(call power_stage,4_cts,$(P)/3_place.odb))
+$(eval $(call power_stage,5_route,$(P)/4_cts.odb))
+$(eval $(call power_stage,6_eco,$(P)/5_route.odb))
+$(eval $(call power_stage,7_finish,$(P)/6_eco.odb))
+
+$(P)/%.odb: $(P)/.%.inputs
+	@mkdir -p $(P)/logs $(P)/reports
+	$(call layout,$(call power_script,$*),,$(P)) $(call log,$*,$(P))
+
+$(P)/final.gds: $(P)/.7_finish.inputs
+	@mkdir -p $(P)/logs
+	$(call layout,fast/7_finish.tcl,,$(P)) $(call log,7_finish,$(P))
+
+$(P)/final_%.lib: $(P)/final.gds fast/7_views.tcl
+	$(call layout,fast/7_views.tcl,RAB_VIEW_CORNER=$*,$(P)) $(call log,7_views_$*,$(P))
+
+# The footprint start: the routed DEF of 2.0 as make rebuilds it at eight threads, whose pins the release draws
+power-start: $(P)/.start
+
+$(P)/.start: $(B2)/final.gds power/rab_power_start.txt scripts/check_start.py scripts/pins_from_def.py fast/rab_fast_pins.txt
+	@mkdir -p $(P)
+	python3 scripts/check_start.py power/rab_power_start.txt --threads $(THREADS) \
+	    --stamps '.1_synth.inputs' --stamps '.7_finish.inputs'
+	python3 scripts/pins_from_def.py $(B2)/final.def $(P)/start_pins.txt
+	diff fast/rab_fast_pins.txt $(P)/start_pins.txt
+	touch $@
+
+# Hand-off views of release 2.1, built into $(P_HANDOFF) and committed in handoff/power/
+power-handoff: $(TEXT_VIEWS:%=$(P_HANDOFF)/%) $(P_HANDOFF)/rab_gate_report.txt
+	cp $(P)/final.gds $(P_HANDOFF)/rab.gds
+	cp $(P)/final.odb $(P_HANDOFF)/rab.odb
+	cp $(P)/final.v $(P_HANDOFF)/rab.v
+	cp $(P)/final.spef $(P_HANDOFF)/rab.spef
+
+$(P_HANDOFF)/rab.lef: $(P)/final.gds scripts/handoff_view.py
+	@mkdir -p $(P_HANDOFF)
+	python3 scripts/handoff_view.py $(P)/final.lef $@
+
+$(P_HANDOFF)/rab_%.lib: $(P)/final_%.lib scripts/handoff_view.py
+	@mkdir -p $(P_HANDOFF)
+	python3 scripts/handoff_view.py $< $@
+
+$(P_HANDOFF)/rab_pin_order.txt: $(P)/final.gds scripts/handoff_view.py
+	@mkdir -p $(P_HANDOFF)
+	python3 scripts/handoff_view.py $(P)/pin_order.txt $@
+
+$(P_HANDOFF)/rab_%.sdc: $(P)/final.gds fast/handoff_sdc.tcl $(FAST_SDC)
+	@mkdir -p $(P_HANDOFF)
+	$(call layout,fast/handoff_sdc.tcl,RAB_MODE=$*,$(P)) $(call log,handoff_sdc_$*,$(P))
+
+$(P_HANDOFF)/rab_gate_report.txt: $(P)/reports/gate_report.txt
+	@mkdir -p $(P_HANDOFF)
+	cp $< $@
+
+power-handoff-update: $(TEXT_VIEWS:%=$(P_HANDOFF)/%) $(P_HANDOFF)/rab_gate_report.txt
+	@mkdir -p handoff/power
+	cp $^ handoff/power/
+
+power-picture: $(P)/final.gds scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(P)/final.def --out runs/layout_power.png \
+	    --lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	          $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+# The project's own checks on the release's layout
+power-checks: power-floorplan-check power-scan-shift power-gate-report power-xcheck power-handoff-check \
+              power-spares power-trace power-walk-base2 power-walk-case
+
+# Gate report and clock targets with the walk through every gate, in func and shift
+power-gate-report: $(P)/reports/gate_report.txt
+
+$(P)/reports/gate_report.txt: $(P)/final.gds power/gate_report.tcl power/gate_report.py power/check_clock_targets.py
+	$(call layout,power/gate_report.tcl,RAB_MODE=func RAB_DB=$(P)/final.odb,$(P)) $(call log,gate_report_func,$(P))
+	$(call layout,power/gate_report.tcl,RAB_MODE=shift RAB_DB=$(P)/final.odb,$(P)) $(call log,gate_report_shift,$(P))
+	echo "# Regional and fine gates of release 2.1 at SS in func, and the clock targets in func and shift" > $@.part
+	python3 power/gate_report.py --reports $(P)/reports >> $@.part || { cat $@.part; exit 1; }
+	python3 power/check_clock_targets.py --reports $(P)/reports >> $@.part || { cat $@.part; exit 1; }
+	cat $@.part
+	mv $@.part $@
+
+power-handoff-check: $(P_HANDOFF)/rab_func.sdc $(P_HANDOFF)/rab_shift.sdc fast/handoff_sdc_check.tcl
+	$(call layout,fast/handoff_sdc_check.tcl,,$(P)) $(call log,handoff_check,$(P))
+	grep -E "^(func|shift) " $(P)/logs/handoff_check.log
+
+# The floorplan check with the release's scan rules (power/check_scan.py): chains by gate branch, a lockup latch
+# at every step between branches, the chain ends' clocks and the synchronizer rule
+power_scan_check = python3 power/check_scan.py --def $(1) --chains $(P)/scan_chains.txt --spares spare_ --scan-vt L,SL $(2)
+
+power-floorplan-check: $(P)/final.gds
+	$(call power_scan_check,$(P)/final.def)
+
+power-scan-shift: $(P)/final.gds
+	$(call scan_shift,$(P)/scan_shift,$(P)/final.v,$(P)/scan_chains.txt)
+
+power-xcheck: $(P)/src/.patched
+	tools/xcheck/xcheck.sh build/xcheck_power $(P)/src/rtl $(P)/src/tb
+
+power-spares: $(P)/final.gds scripts/spare_report.py
+	python3 scripts/spare_report.py $(P)/final.def > $(P)/reports/spare_report.txt || { cat $(P)/reports/spare_report.txt; exit 1; }
+	cat $(P)/reports/spare_report.txt
+
+power-trace: $(P)/final.gds eco/metal2/trace_cones.tcl eco/metal2/cones.tcl
+	$(call layout,eco/metal2/trace_cones.tcl,RAB_TRACE_DB=$(P)/final.odb RAB_TRACE_OUT=$(P)/reports/trace_final.txt \
+	    RAB_TRACE_EXPECT_NONE=1,$(P)) $(call log,trace_final,$(P))
+	tail -1 $(P)/logs/trace_final.log
+
+# CI of the release: flow through placement, its checks and early sign-off
+$(P)/3_place.def: $(P)/3_place.odb
+
+power-ci-flow: $(P)/3_place.def fast/ci_check.tcl $(FAST_SDC)
+	$(call layout,fast/ci_check.tcl,RAB_MODE=func,$(P)) $(call log,ci_check_func,$(P))
+	$(call layout,fast/ci_check.tcl,RAB_MODE=shift,$(P)) $(call log,ci_check_shift,$(P))
+	$(call power_scan_check,$(P)/3_place.def,--scan-only)
+	$(call equivalence,$(P)/equiv,$(P)/3_place.v,$(P)/synth_stages,$(P_RTL)) $(call log,equiv,$(P))
+	$(call scan_shift,$(P)/scan_shift_place,$(P)/3_place.v,$(P)/scan_chains.txt)
+
+power-early: $(P)/3_place.def
+	signoff run $(P_CONFIG) -j $(THREADS) --early $(P)/3_place.def --out build/signoff/rab_power_early
+
+# Sink walk through every gate: on the 2.0 layout it must give 2.0's figures, and on the case of a register behind
+# two gates (power/cases) it must see that register and fail the insertion target
+W := build/clock_walk
+
+power-walk-case: power/cases/two_gates.v power/cases/two_gates.sdc power/cases/two_gates.tcl power/gate_report.tcl \
+                 power/check_walk_case.py power/check_clock_targets.py
+	@mkdir -p $(W)/case/logs
+	$(call layout,power/cases/two_gates.tcl,RAB_MODE=func,$(W)/case) $(call log,two_gates,$(W)/case)
+	python3 power/check_walk_case.py --reports $(W)/case/reports
+
+power-walk-base2: $(W)/base2/reports/walk_check.txt
+
+$(W)/base2/reports/walk_check.txt: $(B2)/final.gds power/gate_report.tcl power/gate_report.py power/check_clock_targets.py \
+                                   power/check_walk_base2.py
+	@mkdir -p $(W)/base2/logs
+	$(call layout,power/gate_report.tcl,RAB_MODE=func RAB_DB=$(B2)/final.odb,$(W)/base2) $(call log,gate_report_func,$(W)/base2)
+	$(call layout,power/gate_report.tcl,RAB_MODE=shift RAB_DB=$(B2)/final.odb,$(W)/base2) $(call log,gate_report_shift,$(W)/base2)
+	python3 power/gate_report.py --reports $(W)/base2/reports > $@.part || { cat $@.part; exit 1; }
+	python3 power/check_clock_targets.py --reports $(W)/base2/reports >> $@.part || { cat $@.part; exit 1; }
+	python3 power/check_walk_base2.py --reports $(W)/base2/reports >> $@.part || { cat $@.part; exit 1; }
+	cat $@.part
+	mv $@.part $@
+
 # Sign-off
 # Release 2.0 is signed off: 1.0 rebuilt to its hash, the 1.1 ECO on it, the grade, the 1.3 change and the 1.4 fix
 # each rebuilt to its hash, then the base from RTL in the footprint of the 1.4 layout, its hand-off views, its
