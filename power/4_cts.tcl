@@ -365,10 +365,8 @@ if {[llength [clock_fanout $register_port_clock]] > 0} {
 # is read again every round, because a delay buffer ahead of a gate unloads the trunk
 # tap that the gate shares with others, and that once made the latest branch 10 ps
 # early. A branch that overshoots by one buffer does not raise the target.
-# One delay buffer ahead of an ICGx8DC adds about 30 ps, so a branch is padded only
-# when it is more than half of that early. Closer, one more buffer would leave it
-# further from the target than it is.
-set balance_tolerance 15.0
+# A branch within 8 ps of the target is left as it is.
+set balance_tolerance 8.0
 set reference ""
 set latest 0.0
 foreach branch $branches {
@@ -380,6 +378,50 @@ foreach branch $branches {
     set reference $net
   }
 }
+# A delay buffer ahead of a gate adds 30 to 36 ps, so a branch 17 ps early came out 19 ps late and set the
+# insertion. Each round tries every padding cell, keeps the one that brings its branch nearest the target, and
+# only if it is nearer than without; a branch that no cell brings nearer is not padded further.
+proc take_out_buffer {buffer keep_output} {
+  set input [[$buffer findITerm A] getNet]
+  set output [output_net $buffer]
+  odb::dbInst_destroy $buffer
+  if {$keep_output} {
+    foreach iterm [$input getITerms] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    odb::dbNet_destroy $input
+  } else {
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+  }
+}
+
+# A branch is padded by whichever of these cells brings it nearest the target.
+set pad_cells {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+proc pad_branch {pin net cell} {
+  if {$pin eq ""} {
+    set driver [[$net getFirstOutput] getInst]
+    set driver_pin [[[$net getFirstOutput] getMTerm] getName]
+    insert_buffer -net [$net getName] -buffer_cell $cell -location [inst_center $driver] \
+      -buffer_name clk_balance -net_name clk_balance
+    foreach iterm [[[$driver findITerm $driver_pin] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    error "no buffer behind [$driver getName]"
+  }
+  set iterm [[ord::get_db_block] findITerm $pin]
+  insert_buffer -load_pins [list $pin] -buffer_cell $cell -location [inst_center [$iterm getInst]] \
+    -buffer_name clk_balance -net_name clk_balance
+  return [[[$iterm getNet] getFirstOutput] getInst]
+}
+
+set settled {}
 for {set round 0} {$round < 24} {incr round} {
   set arrivals {}
   foreach branch $branches {
@@ -389,18 +431,29 @@ for {set round 0} {$round < 24} {incr round} {
   set added 0
   foreach branch $branches arrival $arrivals {
     lassign $branch name pin net
-    if {$target - $arrival <= $balance_tolerance} {
+    if {$target - $arrival <= $balance_tolerance || $name in $settled} {
       continue
     }
-    if {$pin eq ""} {
-      set driver [[$net getFirstOutput] getInst]
-      insert_buffer -net [$net getName] -buffer_cell $delay_cell -location [inst_center $driver] \
-        -buffer_name clk_balance -net_name clk_balance
-    } else {
-      set inst [[[ord::get_db_block] findITerm $pin] getInst]
-      insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell -location [inst_center $inst] \
-        -buffer_name clk_balance -net_name clk_balance
+    set best ""
+    foreach cell $pad_cells {
+      set buffer [pad_branch $pin $net $cell]
+      estimate_parasitics -placement
+      set padded [branch_arrival $net]
+      take_out_buffer $buffer [expr {$pin eq ""}]
+      if {$best eq "" || abs($padded - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $cell $padded]
+      }
     }
+    lassign $best cell padded
+    if {abs($padded - $target) >= $target - $arrival} {
+      estimate_parasitics -placement
+      lappend settled $name
+      puts [format "balance: %s stays at %.1f ps, a buffer would take it to %.1f ps at best" $name $arrival $padded]
+      continue
+    }
+    pad_branch $pin $net $cell
+    estimate_parasitics -placement
+    puts [format "balance: %s from %.1f to %.1f ps by %s" $name $arrival [branch_arrival $net] $cell]
     incr added
   }
   puts [format "balance round %d: target %.1f ps, %d delay buffers" $round $target $added]
@@ -414,6 +467,18 @@ foreach branch $branches {
   lassign $branch name pin net
   puts [format "branch %-40s mean arrival %6.1f ps" $name [branch_arrival $net]]
 }
+
+# Latest and earliest sink over the whole tree, fine gates' leaves and macro pins included
+set sink_arrivals {}
+foreach iterm [gated_fanout $trunk] {
+  lappend sink_arrivals [sink_arrival $iterm]
+}
+foreach iterm [gated_fanout $register_port_clock] {
+  lappend sink_arrivals [sink_arrival $iterm]
+}
+set sink_arrivals [lsort -real $sink_arrivals]
+puts [format "sinks: %d, arrival %.1f to %.1f ps, skew %.1f ps" [llength $sink_arrivals] [lindex $sink_arrivals 0] \
+  [lindex $sink_arrivals end] [expr {[lindex $sink_arrivals end] - [lindex $sink_arrivals 0]}]]
 
 # Constraints against the built tree
 set ::clock_tree_built 1
