@@ -867,7 +867,7 @@ P_SEARCH := --search power --search fast --search flow --search constraints
 .PHONY: power-source power-synth power-start power-place power-cts power-layout power-handoff power-handoff-update \
         power-checks power-gate-report power-floorplan-check power-scan-shift power-xcheck power-handoff-check \
         power-spares power-picture power-trace power-ci-flow power-early power-seed-sweep power-walk-case \
-        power-walk-base2 signoff-2.0
+        power-walk-base2 power-scan-faults signoff-2.0
 
 power-source: $(P)/src/.patched
 power-synth: $(P)/1_synth.v
@@ -969,7 +969,7 @@ power-picture: $(P)/final.gds scripts/layout_picture.py
 
 # The project's own checks on the release's layout
 power-checks: power-floorplan-check power-scan-shift power-gate-report power-xcheck power-handoff-check \
-              power-spares power-trace power-walk-base2 power-walk-case
+              power-spares power-trace power-walk-base2 power-walk-case power-scan-faults
 
 # Gate report and clock targets with the walk through every gate, in func and shift
 power-gate-report: $(P)/reports/gate_report.txt
@@ -1009,6 +1009,18 @@ power-trace: $(P)/final.gds eco/metal2/trace_cones.tcl eco/metal2/cones.tcl
 	    RAB_TRACE_EXPECT_NONE=1,$(P)) $(call log,trace_final,$(P))
 	tail -1 $(P)/logs/trace_final.log
 
+# The register and reset runs of the 2.0 bench on the 2.1 sources at seeds 1 to 20 in both simulators (outside
+# sign-off and CI; the Verilator build takes about 40 minutes)
+power-seed-sweep: $(P)/src/.patched base2/seed_sweep.py
+	$(call cell_models,$(B)/cells)
+	SIMULATE='$(SIMULATE)' python3 base2/seed_sweep.py --rtl $(P)/src/rtl --bench $(P)/src/tb \
+	    --build build/seed_sweep_power --threads $(THREADS)
+
+# The release's scan rules, each seen to fail on a copy of the layout with a fault planted
+power-scan-faults: $(P)/final.gds power/check_scan.py power/scan_faults.py
+	@mkdir -p build/scan_faults
+	TMPDIR=$(CURDIR)/build/scan_faults $(call power_scan_check,$(P)/final.def,--self-test)
+
 # CI of the release: flow through placement, its checks and early sign-off
 $(P)/3_place.def: $(P)/3_place.odb
 
@@ -1046,12 +1058,20 @@ $(W)/base2/reports/walk_check.txt: $(B2)/final.gds power/gate_report.tcl power/g
 	mv $@.part $@
 
 # Sign-off
-# Release 2.0 is signed off: 1.0 rebuilt to its hash, the 1.1 ECO on it, the grade, the 1.3 change and the 1.4 fix
-# each rebuilt to its hash, then the base from RTL in the footprint of the 1.4 layout, its hand-off views, its
-# configuration and the project's own checks on its layout. SIGNOFF_FLAGS takes --record for the run of record and
-# --release for a release.
+# Release 2.1 is signed off: 1.0 rebuilt to its hash, the 1.1 ECO on it, the grade, the 1.3 change, the 1.4 fix and
+# the 2.0 base each rebuilt to its hash, then 2.1 from RTL in the footprint of the 2.0 layout, its hand-off views,
+# its configuration and the project's own checks on its layout. SIGNOFF_FLAGS takes --record for the run of record
+# and --release for a release.
 signoff: finish eco-synth eco-layout fast-start fast-layout metal1-synth metal1-start metal1-layout metal2-synth \
-         metal2-start metal2-layout base2-start base2-synth base2-layout base2-handoff
+         metal2-start metal2-layout base2-start base2-synth base2-layout power-start power-synth power-layout \
+         power-handoff
+	signoff run $(P_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) power-checks
+
+# Release 2.0 on its own build: 1.0, the 1.1 ECO, the grade, the 1.3 change, the 1.4 fix, the base, its hand-off
+# views, its configuration and the project's own checks on its layout
+signoff-2.0: finish eco-synth eco-layout fast-start fast-layout metal1-synth metal1-start metal1-layout metal2-synth \
+             metal2-start metal2-layout base2-start base2-synth base2-layout base2-handoff
 	signoff run $(B2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) base2-checks
 
