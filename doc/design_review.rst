@@ -744,3 +744,123 @@ release run (r23) and in the runs of the records r20 to r22.
      - ``base2/check_scan.py`` seen failing on the 1.4 layout's chains
        (chain lengths, r22); ``make signoff-1.4`` passing with the shared
        check, 18 of 18 (r23)
+
+Review of the power recovery plan (release 2.1)
+-----------------------------------------------
+
+Release 2.1 cuts the power of the spray workload from 61.2 to at most
+55.0 mW with the same function, footprint and targets. Its plan was reviewed
+before the work began, against the RTL of 2.0, its layout reports and the
+per-instance power of its release run. The failing cases are those of that
+review; the covering tests ran in the release run (r27) and in the runs of
+the records r24 to r26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Pair (w, l) of the age and precedence matrices changes on a grant of
+       w or of l, and every pair on a priority write. A row gated on its own
+       source misses the column updates: with equal priorities, source 0
+       is granted, then source 5, row 0's gate stays shut and age(0, 5)
+       stays 0, so 5 wins the next time although it was served last. The
+       true row condition opens in about 69% of cycles.
+     - serious
+     - The matrices stay on the arbiter gate (1.19 mW in 2.1 against 1.18
+       in 2.0).
+     - The ``priority`` run (every ordered pair at the head of the age
+       order); sign-off ``equiv`` and ``rtl`` on 2.1
+   * - W2
+     - ``skip[s]`` rises in the cycle after a tick lifts the head timer over
+       ``HEAD_TIMEOUT``, with no cell, grant or tick of s in that cycle, and
+       a late cell returns its occupancy in the cycle after its write. An
+       enable of cells, grants and ticks alone lets E[s] wait for the next
+       tick (16 cycles of skip, ``SKIP_COUNT`` 16 high, the cell 15 cycles
+       late) and leaves the occupancy one high for good.
+     - serious
+     - Each gate's enable covers every term of its registers' next-state
+       code in its own cycle (the skip without the hold, the late return,
+       the timer's clear and the ticks), and every register keeps its 2.0
+       code and hold multiplexer. An assertion in each group states that
+       the exact 2.0 load condition implies the enable.
+     - The ``head_timeout`` run; the ``*_wake_covers_load`` assertions in
+       every bench run, each seen to fire when its enable lost a term;
+       sign-off ``equiv`` and ``rtl``
+   * - W3
+     - E[s], the occupancy and the bitmap row update in the grant's cycle.
+       A registered enable updates E a cycle late and the next read fetches
+       the old slot; the ready request as a superset without the hold
+       multiplexer advances E when s requested but lost.
+     - serious
+     - The enables are combinational in their own cycle: the grant itself
+       for the grant term (its time goes into the updates behind it, so it
+       reaches the gate with 19 ps or more to spare), and the stage-2 cell
+       of the source for the decision terms, which are late. Every
+       superset term keeps its group's hold multiplexer.
+     - The ``workload`` and ``priority`` runs; sign-off ``equiv``; the fine
+       enable slacks of the gate report
+   * - W4
+     - The 2.0 stitching takes a register's branch from the first gate
+       above it and stops beyond 8 regions, so every fine gate becomes a
+       branch: about 4,000 steps between fine branches on 2.0's chains,
+       one of them 2.0's worst FF hold path, which would then rest on the
+       skew between two gated subtrees.
+     - serious
+     - ``power/scan_stitch.tcl`` orders the chains group by group (regions
+       by the shortest walk, branches by a nearest-neighbour walk), cuts
+       them to equal length and puts a lockup latch clocked by the leaving
+       branch at every step (about 90). ``power/check_scan.py`` holds these
+       rules with the base's.
+     - ``power/check_scan.py`` on 2.1, its self-test (``make
+       power-scan-faults``: a step between fine gates without its latch and
+       five other faults fail); the scan shift through every chain; FF hold
+       in shift
+   * - W5
+     - The sink walk of the gate report and the clock targets follows
+       repeaters only: behind fine gates it drops about 7,200 registers,
+       reports 58% gated and measures insertion without the moved sinks.
+     - serious
+     - ``power/gate_report.tcl`` walks through every gate and counts
+       registers and macros under their regional gate;
+       ``power/check_clock_targets.py`` judges them, with every fine and
+       regional enable slack. The tree script builds the fine gates' trees
+       first and the regional trees on them, and pads each branch by the
+       cell that brings it nearest its target.
+     - ``make power-walk-base2`` (2.0's 8,765 registers, 92.5%, 314.3/330.7
+       ps, 58.0 ps); ``make power-walk-case`` (a register behind two gates at
+       373.8 ps fails the insertion target, and the repeater-only walk
+       misses it); the clock targets on 2.1 in both modes
+   * - W6
+     - The power is averaged over the whole workload run. Each macro is
+       clocked in 48.6% of cycles while its bank is accessed in 33.7%, so
+       clocking the macros only on an access saves up to 3.8 mW, which the
+       first budget had left out.
+     - serious
+     - Each bank gets a macro gate under its bank gate, enabled in every
+       cycle that may access the macros; the macros stay behind their
+       regional gate and in the clock targets.
+     - The power tables of r24 and the release record (clock rate beside
+       access rate), the insertion and skew targets over the macro pins
+   * - W7
+     - Sign-off's DRC draws 79 of 391 windows and favours windows with
+       wires; 36 to 43 windows hold no signal wire, and covering all 391
+       would take about 300 draws.
+     - serious (release run)
+     - Ten DRC draws at seeds beyond the release run's, side by side, with
+       the windows that no draw held listed with their wire counts.
+     - The DRC draws of the release layout (r26)
+   * - W8
+     - The plan's classes counted leakage twice, and the write-queue load
+       missed pushes without a read.
+     - minor
+     - Classes hold their leakage (``scripts/power_table.py``), and an
+       entry's enable covers every push (a write while the queue is occupied
+       or a read takes the bank).
+     - The power tables of r24 and the release record; the
+       ``entry_wake_covers_load`` assertion

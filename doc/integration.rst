@@ -248,6 +248,68 @@ The least enable slack is that of the arbiter region's gate
 so that the tick counter can run from the cell's first cycle in the block;
 which input its worst path starts from was not reported.
 
+Release 2.1: power recovery on the second base
+----------------------------------------------
+
+Release 2.1 is the second base with its power cut. It reads 0x00010201 in
+``REVISION`` (major release 2, minor 1, bit 16 for the grade), so software
+tells it from 2.0 (0x00010200). Its function at the ports is that of 2.0:
+the same RTL behaviour, the same bench, the same throughput and latency.
+What changes is inside:
+
+- 86 fine clock gates under the regional gates stop the clock of register
+  groups that do not load: each write-queue entry, each bank's read pipe,
+  each source's state and bitmap row, each event counter and the register
+  port's read data. The precedence and age matrices and the configuration
+  registers stay on the arbiter gate.
+- Each bank's two macros sit behind a macro gate under the bank gate, which
+  opens only in cycles that may access them, so a macro is clocked in 33.7%
+  of cycles, its access rate, against 48.6% in 2.0. The macros stay behind
+  their regional gate and in the clock targets.
+- The scan chains are ordered group by group: 16 chains of 552 or 553
+  registers with 90 lockup latches, one at every step between two gate
+  branches. Chains 0 to 14 end on ``core_clk`` registers and chain 15 on the
+  ``cfg_clk`` registers, as in 2.0. The order is in
+  ``build/rab_power/scan_chains.txt``.
+- Placement, clock tree, wiring and the 552 spare cells (46 clusters, 1.04%
+  of the placed cells, every cell within 21.2 um of a cluster) are new.
+
+The LEF is pin for pin that of 2.0, and the outline, pin order and ports are
+those of 2.0 (sign-off ``frozen`` against 2.0's routed DEF), so the chip
+floorplan takes 2.1 in 2.0's slot unchanged. The timing views, netlist and
+SPEF are new; ``make power-handoff`` builds them into
+``build/rab_power/handoff`` and the text views are committed in
+``handoff/power/``. The gate report there lists the six regional gates with
+their enable path starts and every fine gate.
+
+The figures below are from the run of record of 2.1 (r27), beside those of
+2.0 (r23), on the same workload run at TT.
+
+=================================  ===============  ===============
+Figure                             Release 2.0      Release 2.1
+=================================  ===============  ===============
+power on the spray workload, TT    61.2 mW          51.5 mW
+registers                          9.93 mW          4.97 mW
+logic                              6.86 mW          6.93 mW
+clock tree                         4.36 mW          3.04 mW
+regional and fine gates            0.08 mW          0.34 mW
+macro clock pins                   12.94 mW         9.17 mW
+macro leakage                      1.03 mW          1.03 mW
+stated macro powers                26.0 mW          26.0 mW
+setup slack, SS                    +23.1 ps         +20.3 ps
+hold slack, SS and FF              +9.6 ps          +9.4 ps
+insertion, func and shift          314.3, 330.7 ps  318.8, 335.5 ps
+skew, both modes                   58.0 ps          45.6 ps
+least enable slack, regional/fine  49.9 ps / none   40.5 / 31.3 ps
+placed cells                       52,756           52,907
+cell area without macros           7,473 um2        7,694 um2
+SLVT share of cells                4.4%             4.8%
+static IR drop, worst rail         0.62%            0.52%
+scan chains                        549 to 557       552 to 553
+lockup latches                     5                90
+spare cells                        588              552
+=================================  ===============  ===============
+
 Hand-off views
 --------------
 
@@ -498,3 +560,21 @@ Known weaknesses
 - Chain 15 of 2.0 steps from the ingress registers in the west to the
   ``cfg_clk`` registers in the south, a hop of about 90 um that the order
   with the fewest branch steps brings.
+- Three mutants of 2.1 survive the locked bench of 2.0 (run r27,
+  ``signoff/pending``): two make a source state gate's enable wider (the
+  XOFF-change and head-timer clear terms), which changes no output because
+  every gated register keeps its hold multiplexer, and one holds bit 3 of
+  source 24's ``span`` at 0, which no run reaches. The next functional
+  release brings their tests; a wider enable would show only as power.
+- No run of the bench produces a late cell, so the late-return term of the
+  source state enable, and its assertion, are never exercised; the term
+  follows the 2.0 code.
+- The configuration registers of 2.1 stay ungated (about 0.1 mW), because
+  they load straight from the register port's hold registers and a branch
+  of only such registers could neither end a scan chain nor step to a
+  lockup latch.
+- The power of 2.1 (51.5 mW) comes from a run without cell delays, so glitch
+  power is left out, and at TT; the macros' power is what their views and
+  the stated figures give.
+- The shift insertion of 2.1 keeps 14.5 ps to its limit and the least fine
+  enable slack is 31.3 ps (``u_state.g_source[23].u_row_gate``).

@@ -321,8 +321,8 @@ Revision
 ``REVISION`` at 0x006 tells software which release of the block it runs on.
 It is read-only. Bits [7:0] hold the minor release, bits [15:8] the major
 release, bit 16 is set for the 1.1875 GHz speed grade, and bits [31:17] read
-0. Release 1.3 reads 0x00010103, release 1.4 reads 0x00010104 and release
-2.0 reads 0x00010200. The value is
+0. Release 1.3 reads 0x00010103, release 1.4 reads 0x00010104, release
+2.0 reads 0x00010200 and release 2.1 reads 0x00010201. The value is
 a constant of the layout: it is the same in every cycle and after every
 reset, and a write to ``REVISION`` is ignored and acknowledged. Releases 1.0,
 1.1 and 1.2 have no register at 0x006 and read 0 there, as at any unused
@@ -346,7 +346,7 @@ Address  Name                      Mode  Reset       Bits
 0x003    ``HEAD_TIMEOUT``          RW    0           [7:0] head timeout in ticks of 16 cycles, 0 disables
 0x004    ``SETTLE_TIME``           RW    32          [7:0] settling time in ticks of 16 cycles, 0 disables
 0x005    ``OUTSTANDING``           RO    0           [7:0] outstanding egress cells (see outstanding count), from release 1.1
-0x006    ``REVISION``              RO    0x00010200  [7:0] minor release, [15:8] major release, [16] 1.1875 GHz grade (see revision), from release 1.3
+0x006    ``REVISION``              RO    0x00010201  [7:0] minor release, [15:8] major release, [16] 1.1875 GHz grade (see revision), from release 1.3
 0x008    ``PRIORITY_LO``           RW    0           [2s+1:2s] priority of source s, for s = 0 to 15
 0x009    ``PRIORITY_HI``           RW    0           [2s-31:2s-32] priority of source s, for s = 16 to 31
 0x010    ``ACCEPT_COUNT``          RC    0           [31:0] accepted cells
@@ -458,9 +458,9 @@ With ``test_mode`` high, ``scan_clk`` clocks every register and both
 functional clocks are unused. With ``test_se`` also high, every clock gate is
 open and the registers shift from ``test_si[i]`` to ``test_so[i]`` on 16
 chains. The memories' chip enables are held low in shift. The scan chain order
-is written by the layout flow and handed over with it. In release 2.0 each
-chain holds 548 to 558 registers, so a pattern loads in at most 558 shift
-cycles (822 in releases 1.2 to 1.4). Chains 0 to 14 end on ``core_clk``
+is written by the layout flow and handed over with it. In releases 2.0 and
+2.1 each chain holds 548 to 558 registers, so a pattern loads in at most 558
+shift cycles (822 in releases 1.2 to 1.4). Chains 0 to 14 end on ``core_clk``
 registers and chain 15 on the ``cfg_clk`` registers, so in functional mode
 ``test_so[15]`` follows ``cfg_clk`` and the others ``core_clk``.
 

@@ -693,3 +693,123 @@ so that every ordered pair of sources stands at the head of the requesters.
 ``make base2-diagnosis`` shows the settling cases failing on the 1.4
 sources and ``make base2-seed-sweep`` runs the register and reset runs at
 seeds 1 to 20 in both simulators; neither is part of sign-off or CI.
+
+Release 2.1: power recovery on the grade's second base
+------------------------------------------------------
+
+Release 2.1 is the second base with its power cut, as before the next mask
+set of a part that ships in numbers: the same function, the footprint of
+2.0 and every target of the grade, at most 55.0 mW on the spray workload
+against 61.2 mW in 2.0. The 2.0 copy of the RTL takes
+``power/rab_power.patch``, which changes the RTL only (and the expected
+``REVISION`` of the reference model), and every file of the release that
+differs from the grade's lives in ``power/``. Releases 1.0 to 2.0 stay as
+released and buildable, each to its recorded DEF.
+
+Power budget
+~~~~~~~~~~~~
+
+The workload run averages 8,393 core cycles, the 4,000-cycle spray window
+with its warm-up and drain, so egress is valid in 67% of cycles and each
+bank is accessed in 34%. In 2.0 the 61.2 mW split as follows (run record
+r24): 26.0 mW of stated macro power, which no design change moves, 14.0 mW
+in the macros' own views (12.9 on their clock pins, 1.0 leakage) and
+21.2 mW in the standard cells (registers 9.9, logic 6.9, clock tree 4.4,
+regional gates 0.1). The 6.2 mW to save must therefore come from 35.2 mW.
+
+Two sources are large. Each macro is clocked in 48.6% of cycles, because
+the bank gate opens for any cell in the bank's pipeline, but accessed in
+33.7%; at 1.345 pJ an edge, clocking it only on an access saves
+12.5 x (1 - 33.7 / 48.6) = 3.8 mW. And most registers load rarely but sit
+under the arbiter gate (open in 81% of cycles) or a bank gate (48%); a
+register clocked without a change takes about 1.2 uW, so the 6,300
+registers of the write-queue entries, read pipes, per-source state, bitmap
+rows and counters cost about 5.9 mW, most of it for nothing. The budget is
+then about 3.8 mW from the macro clocks and 2.4 mW from the register groups
+after the gates' own cost, leaving the clock tree to absorb the new gates
+at no more than its 2.0 power.
+
+Clock gates
+~~~~~~~~~~~
+
+Every fine gate is an instance of the regional gates' wrapper under its
+regional gate, with ``test_se`` on its SE pin so that shift opens it, and
+with the synchronized core reset forcing it open where its group has a
+synchronous reset. Each register keeps its 2.0 next-state code and hold
+multiplexer, so a gate's enable need only be a superset of its group's load
+conditions, and an assertion in each group states that the exact 2.0 load
+condition implies the enable. A fine gate sits near the leaves and gets its
+clock about 60 ps before them, so every enable is built from registers
+through a few gates:
+
+==========================  ======  =========  ==========================================
+Group                       Gates   Registers  Enable
+==========================  ======  =========  ==========================================
+write-queue entry           8       296 each   a stage-2 cell of the bank while the queue
+                                               is occupied or a read takes the bank, at
+                                               the write pointer
+read pipe                   4       288 each   the read in flight (exact)
+macros of a bank            4       2 macros   read, queue occupied or a stage-2 cell
+source state                32      48 each   a stage-2 cell of the source, its grant,
+                                               the skip condition without the hold, a
+                                               late return, a tick while settling or with
+                                               a missing head, the head timer's clear,
+                                               a change of XOFF
+bitmap row                  32      32 each   a stage-2 cell of the source, its grant,
+                                               its cell at a queue's head
+counter                     6       32 each   an increment or any register write
+read data                   1       32         an access (no reset, not forced open)
+==========================  ======  =========  ==========================================
+
+The grant is exact and early enough for the gate, since its path ends in
+the updates behind it, but the accept and window decisions are not, so a
+stage-2 cell of the source stands in for them. The precedence and age
+matrices stay on the arbiter gate, because a pair changes on a grant of
+either source and the true row condition opens in about 69% of cycles.
+The configuration registers stay there too: they load straight from the
+register port's hold registers, so each is the first core stage of that
+crossing, and a branch of only such stages can neither end a scan chain nor
+step to a lockup latch. No threshold voltage was swapped for leakage.
+
+Clock tree
+~~~~~~~~~~
+
+The trunk, the regional gates and the macro leaves are 2.0's. The tree
+script swaps every gate to ``ICGx8DC``, builds the trees behind the 83
+register-group gates first, takes out their root buffers, and then builds
+the regional trees, which the tree builder balances against the time behind
+each gate. Built in one call, each gate's leaves came 60 to 110 ps after the
+registers beside it (skew 162.9 ps). Each bank's macro gate stands where
+2.0's macro feeder stood, beside the bank gate, and drives the leaf buffers
+at the macro pins. The branches are then balanced by their mean arrival,
+each padded by whichever of ``BUFx2``, ``BUFx4f``, ``BUFx6f`` and
+``BUFx12f`` brings it nearest the latest branch: a single delay buffer of 30
+to 36 ps had left two banks 19 ps late and the insertion 1.9 ps over its
+limit in shift.
+
+Scan chains
+~~~~~~~~~~~
+
+A register's branch is its nearest gate, fine or regional. The chains keep
+the base's rules (16 chains within 1% of the mean, chains 0 to 14 ending on
+``core_clk``, chain 15 on the ``cfg_clk`` registers, no chain end or latch
+after an early synchronizer stage) and are ordered group by group: the
+regions are taken in the order of the shortest walk between their centres,
+the branches of a region by a nearest-neighbour walk, each branch by
+location, and the line is cut into 16 chains of 552 or 553 flops. Every step
+between two branches goes through a lockup latch clocked by the branch it
+leaves, 90 in all, so no shift path rests on the skew between two gated
+subtrees. ``power/check_scan.py`` holds these rules and its self-test shows
+each failing on a planted fault.
+
+Sink walk
+~~~~~~~~~
+
+The gate report and the clock targets of 2.1 walk through every gate to the
+register, latch and macro clock pins, and count each sink under its regional
+gate. On the 2.0 layout the walk gives 2.0's figures (8,765 registers, 92.5%
+behind a regional gate, insertion 314.3 and 330.7 ps, skew 58.0 ps), and on
+a case with a register behind two gates at 373.8 ps it fails the insertion
+target where the repeater-only walk passes. The report adds each gate's
+enable path start and, per region, the fine gates with the registers behind
+them and the worst fine enable slack.
