@@ -257,7 +257,7 @@ tells it from 2.0 (0x00010200). Its function at the ports is that of 2.0:
 the same RTL behaviour, the same bench, the same throughput and latency.
 What changes is inside:
 
-- 86 fine clock gates under the regional gates stop the clock of register
+- 83 fine clock gates under the regional gates stop the clock of register
   groups that do not load: each write-queue entry, each bank's read pipe,
   each source's state and bitmap row, each event counter and the register
   port's read data. The precedence and age matrices and the configuration

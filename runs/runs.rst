@@ -11,7 +11,10 @@ detailed routing. The record of run r18, the metal-only change of release
 that of run r19, release 1.4, is ``eco/metal2/r19_release_1_4.rst``; these
 changes have no global route of their own, so their overflow is not given.
 The records of release 2.0 are r20 (diagnosis on the 1.4 sources), r21 (seed
-sweep), r22 (its layouts) and r23 (its release run).
+sweep), r22 (its layouts) and r23 (its release run). Those of release 2.1 are
+r24 (the power of 2.0), r25 (its layouts), r26 (DRC draws and seed sweep) and
+r27 (its release run); the flow logs of its layouts 2 and 3 were not kept, so
+their rows give sign-off's slack and leave out what only the logs held.
 
 The logs of the runs at commits 88af2c6 and 014faa0 were not kept. Their
 overflow, and the area and cell count of 88af2c6, come from rebuilding each
@@ -345,3 +348,80 @@ from that run's log.
      - 7,473
      - 52,756
      - r23
+   * - 2.1 placement with a configuration gate
+     - 2b70ea9 draft
+     - placement: stitching stopped (a branch of only first stages)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r25
+   * - 2.1 layout 1, trees in one call
+     - 2b70ea9
+     - finish; 54.04 mW; insertion 363.6/380.4 ps, skew 162.9 ps
+     - +15.6
+     - 0
+     - +10.3
+     - 93
+     - 0
+     - not kept
+     - not kept
+     - r25
+   * - 2.1 layout 2, fine trees first
+     - 2b70ea9
+     - finish; 55.15 mW; insertion 327.6/344.3 ps, skew 54.4 ps
+     - +30.1 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - r25
+   * - 2.1 layout 3, grant in the enables
+     - dd6b301
+     - finish; 51.50 mW; shift insertion 351.9 ps
+     - +21.2 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - r25
+   * - 2.1 layout 4, padding by the nearest cell
+     - db8fa9b
+     - full sign-off: rtl could not read the RTL
+     - +15.6 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - not kept
+     - 0
+     - 7,718
+     - 53,525
+     - r25
+   * - 2.1 layout 5, packed entries
+     - c79790d
+     - full sign-off: all passed but record
+     - +20.3 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 127
+     - 0
+     - 7,694
+     - 52,907
+     - r25
+   * - release 2.1, clean checkout
+     - 9a85181
+     - SIGNOFF PASS, release bars; 51.50 mW
+     - +20.3 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 127
+     - 0
+     - 7,694
+     - 52,907
+     - r27

@@ -113,3 +113,22 @@ rab_metal2,setup_slack_ns,0.043387
 rab_metal2,synth_cells,43172
 rab_metal2,timed_endpoints,38522
 rab_metal2,wire_length_um,674093
+rab_power,bench_cut_through_cycles,9
+rab_power,bench_cut_through_sustained_cycles,30
+rab_power,bench_cycles,8352
+rab_power,bench_egress_permille,991
+rab_power,bench_workload_end_ns,5173
+rab_power,bench_workload_start_ns,1805
+rab_power,cell_area_um2,7694.39
+rab_power,core_area_um2,26037.8
+rab_power,die_area_um2,37505.8
+rab_power,excepted_endpoints,726
+rab_power,exceptions,14
+rab_power,hold_slack_ns,0.009374
+rab_power,max_delays_ns,0.842
+rab_power,period_ns,0.842
+rab_power,power_mw,51.4964
+rab_power,setup_slack_ns,0.020289
+rab_power,synth_cells,43992
+rab_power,timed_endpoints,38880
+rab_power,wire_length_um,687188
