@@ -147,3 +147,24 @@ Not run or not checked
 - The DRC windows that none of the eleven draws held (r26).
 - ``make signoff-1.4`` to ``make signoff-1.0`` were not run again; their
   DEFs were rebuilt to their hashes in the run of record.
+
+CI
+--
+
+``bash .ci/run`` in a fresh clone of commit e9807e3 (the release commit with
+its records), with an empty ``HOME`` on the otherwise idle machine, at its
+default of 14 threads: 22 of 22 steps passed in 8 minutes 23 seconds. The
+longest step is the lock, design, bench, coverage and mutant checks of 2.1
+at four threads (7 minutes 55 seconds); the lock and design checks of 1.0 to
+2.0 take 4 to 12 seconds each, and the three flow lanes 3 to 4 minutes each
+with their early sign-off.
+
+Release 2.0 on the same build
+-----------------------------
+
+``make THREADS=8 signoff-2.0`` on the build of record, beside the release
+bars for its first minutes, gave ``SIGNOFF PASS rab_base2: 31 passed`` (its
+record of 19 figures unchanged) and 2.0's own checks, the floorplan and
+scan check 20 of 20 and the gate report with the enable starts 13 of 13 and
+7 of 7 among them. The 2.0 gate report now names the start of each regional
+gate's enable path, and its committed copy was rebuilt for it.

@@ -349,7 +349,7 @@ from that run's log.
      - 52,756
      - r23
    * - 2.1 placement with a configuration gate
-     - 2b70ea9 draft
+     - uncommitted draft of 2b70ea9
      - placement: stitching stopped (a branch of only first stages)
      - -
      - -
