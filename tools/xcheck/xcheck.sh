@@ -1,5 +1,5 @@
 #!/bin/sh
-# Four-state testbench runs in Poppy: no control output may be unknown once reset has acted
+# Four-state testbench runs in Poppy: no control output may be unknown once reset has acted, and each run passes
 # Usage: tools/xcheck/xcheck.sh [OUTPUT_DIR [RTL_DIR [TB_DIR]]], from the project root
 set -u
 out=${1:-build/xcheck}
@@ -29,12 +29,14 @@ for run in both_resets core_reset; do
   poppy sim -f "$out/files.f" --top rab_tb --timescale 1ns/1ps --threads 4 --seed 1 +test=$run +period_ns=0.941 > "$log" 2>&1
   unknown=$(grep -c -E "unknown|ProcAssertFail" "$log")
   verdict=$(grep -E "^BENCH (PASS|FAIL)$" "$log" | tail -n 1)
-  if [ "$unknown" -ne 0 ] || [ -z "$verdict" ]; then
+  # An unknown start state mostly takes the else branch of an if, so it shows as an ordinary mismatch that
+  # only the verdict reports
+  if [ "$unknown" -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
     echo "xcheck $run: FAIL, $unknown unknown output(s) or failed assertion(s)${verdict:+, }${verdict:-, run did not finish} ($log)"
-    grep -m 5 -E "unknown|ProcAssertFail" "$log"
+    grep -m 5 -E "unknown|ProcAssertFail|^ERROR" "$log"
     status=1
   else
-    echo "xcheck $run: pass, no unknown output after reset ($verdict)"
+    echo "xcheck $run: pass, no unknown output after reset and $verdict"
   fi
 done
 exit $status
