@@ -14,7 +14,7 @@ Ports
 -----
 
 All core ports are timed on ``core_clk`` (941 ps, or 842 ps in the 1.1875 GHz
-grade of releases 1.2 to 1.4). The register port is timed on
+grade of releases 1.2 to 2.1). The register port is timed on
 ``cfg_clk`` (5 ns), which is asynchronous to ``core_clk``. Ingress pins are on
 the west edge, in the cell synchronizer's order rising from south to north
 (``ig_valid``, ``ig_hdr[0]`` to ``ig_hdr[31]``, ``ig_data[0]`` to
@@ -142,10 +142,12 @@ source whose occupancy is 0 therefore counts its consecutive window drops,
 and any accepted cell of the source clears the count. When the count reaches
 32, the source becomes unsynchronized, and its next cell synchronizes and
 settles it as after a reset. The 32 cells are dropped and counted in
-``WINDOW_DROP_COUNT``. The window is judged against E[s] as
-it stands one cycle after the cell is at the pins, so a cell with sequence
-E[s] + 32 offered in the cycle of the grant that advances E[s] is a window
-drop.
+``WINDOW_DROP_COUNT``. The window is judged against E[s] as it stands one
+cycle after the cell is at the pins, so a cell offered in the cycle of a grant
+of its source, or later, is judged against the advanced E[s], and a cell at
+E[s] + 32 offered one cycle before that grant is a window drop. A window drop
+counts when the occupancy two cycles after it was at the pins is 0, so a drop
+offered in the cycle before the grant of the source's last held cell counts.
 
 Release order
 ~~~~~~~~~~~~~
@@ -157,26 +159,37 @@ skipped (see head timeout). When a cell leaves, E[s] advances by one.
 Arbitration
 ~~~~~~~~~~~
 
-A source is ready when the cell with sequence E[s] is held in the block. In
-each cycle at most one ready source is granted, if the credit limit allows it
-(see egress). The source with the highest programmed priority wins. Among
+A source is ready from 2 cycles after the cell with sequence E[s] has been
+written into its bank, bank (sequence mod 4). An accepted cell is written 2
+cycles after it was at the pins, unless its bank's write queue holds cells or
+the bank is read in that cycle. It then joins the queue, which writes one cell
+in each cycle in which the bank is not read. The read of a granted cell takes
+its bank in the cycle after the grant.
+
+In each cycle at most one ready source is granted, if the credit limit allows
+it (see egress). The source with the highest programmed priority wins. Among
 sources of equal priority the one granted least recently wins (after reset,
-the lower source number). The arbiter may also pass over a ready source for a
-few cycles while that source's memory bank is busy with queued writes. A
-source of lower priority is never granted while a source of higher priority
-has been ready for 4 or more cycles and credit is available.
+the lower source number). The arbiter passes over a ready source while its
+bank's write queue, together with the cells of that bank offered in the 2
+cycles before, holds more than ``WQ_DEPTH`` cells. A ready source that has not
+been granted for 2 cycles while credit was available holds back every source
+that it beats until it is granted. A source of lower priority is never granted
+while a source of higher priority has been ready for 4 or more cycles and
+credit is available.
 
 Egress
 ~~~~~~
 
-A granted cell appears at the egress pins with ``eg_valid`` high for one cycle.
-The block counts outstanding cells: a grant adds one, and each cycle with
-``eg_credit`` high removes one. A credit while no cell is outstanding is
-ignored. A source is granted only while the outstanding count is below
-``CREDIT_LIMIT``, so the traffic manager never holds more than
-``CREDIT_LIMIT`` uncredited cells. Lowering ``CREDIT_LIMIT`` below the current
-outstanding count pauses grants until enough credits return. The block does
-not look at ``eg_credit`` in the cycles in which it is in core reset.
+A granted cell appears at the egress pins with ``eg_valid`` high for one
+cycle, exactly 4 cycles after the cycle of its grant. The block counts
+outstanding cells: a grant adds one, and each cycle with ``eg_credit`` high
+removes one. A credit while no cell is outstanding is ignored. A source is
+granted in cycle t only while the cells granted before t, less the credits at
+the pins up to cycle t - 2, are fewer than ``CREDIT_LIMIT``, so N (see
+outstanding count) never exceeds ``CREDIT_LIMIT`` while the limit is not
+lowered. Lowering ``CREDIT_LIMIT`` below the current outstanding count pauses
+grants until enough credits return. The block does not look at ``eg_credit``
+in the cycles in which it is in core reset.
 
 A core reset clears the outstanding count, and the block cannot know how
 many of its cells the traffic manager still holds. The traffic manager must
@@ -216,7 +229,6 @@ checked against the window:
 - while N moves, the read returns one of the values that N takes in the
   window.
 
-Bits [31:8] read 0. A write to ``OUTSTANDING`` is ignored and acknowledged.
 For example, with ``CREDIT_LIMIT`` at 4 and every credit held back, N stays at
 4 once the fourth cell has been granted, and a read returns 4. If the four
 credits then return on consecutive cycles c to c + 3 during a read, the read
@@ -227,7 +239,9 @@ Flow control
 ~~~~~~~~~~~~
 
 The occupancy of source s is the number of its accepted cells that have not
-been granted. ``ig_xoff[s]`` is high while the occupancy is at least
+been granted. An accepted cell counts from 3 cycles after it was at the
+ingress pins, and a granted cell no longer counts from the cycle after its
+grant. ``ig_xoff[s]`` is high while the occupancy is at least
 ``XOFF_THRESHOLD``. It follows the occupancy within 4 cycles: it rises no
 later than 4 cycles after the cell that reaches the threshold is at the pins,
 and falls no later than 4 cycles after the grant that takes the occupancy below
@@ -271,17 +285,20 @@ A timer tick is 16 ``core_clk`` cycles. If ``HEAD_TIMEOUT`` is not 0 and
 source s has some cell held while the cell with sequence E[s] is not, for
 ``HEAD_TIMEOUT`` consecutive ticks, the head is skipped: E[s] advances by one
 and ``SKIP_COUNT`` increments. The skip happens between ``HEAD_TIMEOUT`` and
-``HEAD_TIMEOUT`` + 1 ticks after the later cell was accepted. A tick does not
-count while a cell at the head's ring position (sequence E[s] modulo 32) is
-being checked or waits to be written, because that cell may be the head. A
-window drop at E[s] + 32 therefore delays the skip by one tick if it is
-checked across a tick, and a steady stream of such drops holds the skip off
-until the stream ends. A skip never
-puts a cell out of order. The head cell itself can still arrive near the
-timeout. The order is then free within 3 cycles of the skip: the head cell
-is either released in order with no skip, or dropped and counted in
-``WINDOW_DROP_COUNT`` after the skip. It is never both
-released and counted, and never released after a later cell of its source.
+``HEAD_TIMEOUT`` + 1 ticks after the later cell was accepted. Each further
+head of a run of missing heads is skipped ``HEAD_TIMEOUT`` + 1 counted ticks
+after the skip before it. A write of ``HEAD_TIMEOUT`` applies to a head that
+is already missing, whose ticks count from when it went missing, also while
+``HEAD_TIMEOUT`` was 0. A tick does not count while a cell at the head's ring
+position (sequence E[s] modulo 32) is being checked or waits to be written,
+because that cell may be the head. A window drop at E[s] + 32 therefore delays
+the skip by one tick if it is checked across a tick, and a steady stream of
+such drops holds the skip off until the stream ends. A skip never puts a cell
+out of order. The head cell itself can still arrive near the timeout. The
+order is then free within 3 cycles of the skip: the head cell is either
+released in order with no skip, or dropped and counted in
+``WINDOW_DROP_COUNT`` after the skip. It is never both released and counted,
+and never released after a later cell of its source.
 
 Accounting
 ~~~~~~~~~~
@@ -289,10 +306,10 @@ Accounting
 Once the block is idle, every offered cell of a synchronized source has been
 counted exactly once in ``EGRESS_COUNT``, ``WINDOW_DROP_COUNT``,
 ``DUPLICATE_DROP_COUNT`` or ``LATE_COUNT``. Cells offered while the core is in
-reset are not counted. ``EGRESS_COUNT`` counts a cell when it is granted, up
-to 3 cycles before it is at the egress pins, so it is exact once the block is
-idle. Counter events reach their counters one cycle after the event, and the
-rule that a clear wins applies to that cycle.
+reset are not counted. ``EGRESS_COUNT`` counts a cell in the cycle after its
+grant, 3 cycles before the cell is at the egress pins, so it is exact once the
+block is idle. Counter events reach their counters one cycle after the event,
+and the rule that a clear wins applies to that cycle.
 
 ``LATE_COUNT`` is a second guard. The head timer holds while a head cell is
 on its way into the ring, so E[s] never passes a cell in flight, and a head
@@ -355,19 +372,23 @@ Address  Name                      Mode  Reset       Bits
 0x013    ``LATE_COUNT``            RC    0           [31:0] cells that left the window while waiting to be written
 0x014    ``SKIP_COUNT``            RC    0           [31:0] heads skipped by the head timeout
 0x015    ``EGRESS_COUNT``          RC    0           [31:0] cells sent on the egress pins
-0x020+s  ``SOURCE_STATUS[s]``      RO    0           [11:0] E[s], [21:16] occupancy, [24] synchronized, [25] ig_xoff[s], [26] settling (0 while unsynchronized)
+0x020+s  ``SOURCE_STATUS[s]``      RO    0           [11:0] E[s], kept when the source loses synchronization, [21:16] occupancy, [24] synchronized, [25] ig_xoff[s], [26] settling (0 while unsynchronized)
 =======  ========================  ====  ==========  =========================================================
 
-Priority 3 is the highest. RC counters count up and wrap at 2\ :sup:`32`;
-a write of any value clears the counter. When a write clears a counter in the
-same cycle as an event of that counter, the clear wins and that event is not
-counted. Writes to RO registers are ignored and acknowledged.
+Bits outside a register's fields read 0 and ignore writes. Priority 3 is the
+highest. RC counters count up and wrap at 2\ :sup:`32`, a read leaves the
+counter unchanged, and a write of any value clears the counter. When a write
+clears a counter in the same cycle as an event of that counter, the clear wins
+and that event is not counted. Writes to RO registers are ignored and
+acknowledged.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own clock. Both clocks must run while a reset is released.
+Either clock may stop at other times, and a reset may be asserted while its
+clock is stopped. Its minimum length counts cycles in which that clock runs.
 
 =================  ==================  ===========================================================
 Reset              Minimum length      Effect
@@ -433,8 +454,10 @@ outcome is as follows.
 Requests                                      Outcome
 ============================================  ==============================================================
 a cell write and a head read on one bank      the read goes first, the write waits in the bank's write queue
-a cell and a grant on one source              the cell is judged against E[s] before the grant, so a cell
-                                              at E[s] + 32 is a window drop
+a cell and a grant on one source              a cell offered in the grant's cycle is judged against the
+                                              advanced E[s]; one offered a cycle earlier is judged against
+                                              E[s] before the grant, so a cell at E[s] + 32 is then a
+                                              window drop
 a cell and its duplicate                      the first is accepted, the second is a duplicate, also when
                                               the first is still on its way into the ring
 a head skip and the late head                 order free within 3 cycles of the skip: released in order, or
