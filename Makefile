@@ -1057,14 +1057,215 @@ $(W)/base2/reports/walk_check.txt: $(B2)/final.gds power/gate_report.tcl power/g
 	cat $@.part
 	mv $@.part $@
 
+# Release 2.1.1: the head timeout's reset value, built from RTL in the footprint of release 2.1
+T := build/rab_timeout
+T_PATCH := timeout/rab_timeout.patch
+T_RTL := $(RTL:%=$(T)/src/%)
+T_CONFIG := signoff/rab_timeout.toml
+T_HANDOFF := $(T)/handoff
+T_TEXT_VIEWS := $(TEXT_VIEWS) rab_scan_chains.txt rab_gate_report.txt
+
+.PHONY: timeout-source timeout-synth timeout-start timeout-place timeout-cts timeout-layout timeout-handoff \
+        timeout-handoff-update timeout-checks timeout-gate-report timeout-floorplan-check timeout-scan-shift \
+        timeout-xcheck timeout-handoff-check timeout-spares timeout-picture timeout-trace timeout-ci-flow \
+        timeout-early timeout-seed-sweep timeout-scan-faults timeout-chain-view-faults signoff-2.1
+
+timeout-source: $(T)/src/.patched
+timeout-synth: $(T)/1_synth.v
+timeout-place: $(T)/3_place.odb
+timeout-cts: $(T)/4_cts.odb
+timeout-layout: $(T)/final.gds $(VIEW_CORNERS:%=$(T)/final_%.lib)
+
+$(T)/.source.inputs: FORCE
+	@mkdir -p $(T)
+	@$(STAMP) $@ $(sort $(wildcard rtl/*.sv rtl/sim/*.sv tb/*)) $(ECO_PATCH) $(M1_PATCH) $(M2_PATCH) $(B2_PATCH) $(P_PATCH) \
+	    $(T_PATCH)
+
+$(T)/src/.patched: $(T)/.source.inputs
+	rm -rf $(T)/src
+	mkdir -p $(T)/src
+	cp -r rtl tb $(T)/src/
+	for patch in $(ECO_PATCH) $(M1_PATCH) $(M2_PATCH) $(B2_PATCH) $(P_PATCH) $(T_PATCH); do \
+	    patch -d $(T)/src -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(T)/.1_synth.inputs: $(T)/src/.patched FORCE
+	@$(STAMP) $@ $(T_RTL) $(FAST_SYNTH_SCRIPT) constraints/rab_fast_func.sdc --text "$(TOOL_VERSIONS)"
+
+$(T)/1_synth.v: $(T)/.1_synth.inputs
+	@mkdir -p $(T)/logs
+	$(call synthesize_with,$(FAST_SYNTH_SCRIPT),constraints/rab_fast_func.sdc,$(T_RTL),$(T)) $(call log,1_synth,$(T))
+
+# The stage scripts of release 2.1, where the release has none of its own
+timeout_script = $(if $(wildcard timeout/$(1).tcl),timeout/$(1).tcl,$(call power_script,$(1)))
+T_SEARCH := --search timeout $(P_SEARCH)
+define timeout_stage
+$(T)/.$(1).inputs: $(2) FORCE
+	@$$(STAMP) $$@ $(2) $(call timeout_script,$(1)) $(FAST_SDC) fast/rab_fast_pins.txt $(T_SEARCH) --text "$$(TOOL_VERSIONS)"
+endef
+$(eval $(call timeout_stage,2_floorplan,$(T)/1_synth.v))
+$(eval $(call timeout_stage,3_place,$(T)/2_floorplan.odb))
+$(eval $(call timeout_stage,4_cts,$(T)/3_place.odb))
+$(eval $(call timeout_stage,5_route,$(T)/4_cts.odb))
+$(eval $(call timeout_stage,6_eco,$(T)/5_route.odb))
+$(eval $(call timeout_stage,7_finish,$(T)/6_eco.odb))
+
+$(T)/%.odb: $(T)/.%.inputs
+	@mkdir -p $(T)/logs $(T)/reports
+	$(call layout,$(call timeout_script,$*),,$(T)) $(call log,$*,$(T))
+
+$(T)/final.gds: $(T)/.7_finish.inputs
+	@mkdir -p $(T)/logs
+	$(call layout,fast/7_finish.tcl,,$(T)) $(call log,7_finish,$(T))
+
+$(T)/final_%.lib: $(T)/final.gds fast/7_views.tcl
+	$(call layout,fast/7_views.tcl,RAB_VIEW_CORNER=$*,$(T)) $(call log,7_views_$*,$(T))
+
+# The footprint start: the routed DEF of 2.1 as make rebuilds it at eight threads, whose pins the release draws
+timeout-start: $(T)/.start
+
+$(T)/.start: $(P)/final.gds timeout/rab_timeout_start.txt scripts/check_start.py scripts/pins_from_def.py \
+             fast/rab_fast_pins.txt
+	@mkdir -p $(T)
+	python3 scripts/check_start.py timeout/rab_timeout_start.txt --threads $(THREADS) \
+	    --stamps '.1_synth.inputs' --stamps '.7_finish.inputs'
+	python3 scripts/pins_from_def.py $(P)/final.def $(T)/start_pins.txt
+	diff fast/rab_fast_pins.txt $(T)/start_pins.txt
+	touch $@
+
+# Hand-off views of release 2.1.1, built into $(T_HANDOFF) and the text views committed in handoff/timeout/
+timeout-handoff: $(T_TEXT_VIEWS:%=$(T_HANDOFF)/%)
+	cp $(T)/final.gds $(T_HANDOFF)/rab.gds
+	cp $(T)/final.odb $(T_HANDOFF)/rab.odb
+	cp $(T)/final.v $(T_HANDOFF)/rab.v
+	cp $(T)/final.spef $(T_HANDOFF)/rab.spef
+	sha256sum $(T_HANDOFF)/rab.gds $(T_HANDOFF)/rab.odb $(T_HANDOFF)/rab.v $(T_HANDOFF)/rab.spef $(T)/final.def
+
+$(T_HANDOFF)/rab.lef: $(T)/final.gds scripts/handoff_view.py
+	@mkdir -p $(T_HANDOFF)
+	python3 scripts/handoff_view.py $(T)/final.lef $@
+
+$(T_HANDOFF)/rab_%.lib: $(T)/final_%.lib scripts/handoff_view.py
+	@mkdir -p $(T_HANDOFF)
+	python3 scripts/handoff_view.py $< $@
+
+$(T_HANDOFF)/rab_pin_order.txt: $(T)/final.gds scripts/handoff_view.py
+	@mkdir -p $(T_HANDOFF)
+	python3 scripts/handoff_view.py $(T)/pin_order.txt $@
+
+$(T_HANDOFF)/rab_%.sdc: $(T)/final.gds fast/handoff_sdc.tcl $(FAST_SDC)
+	@mkdir -p $(T_HANDOFF)
+	$(call layout,fast/handoff_sdc.tcl,RAB_MODE=$*,$(T)) $(call log,handoff_sdc_$*,$(T))
+
+$(T_HANDOFF)/rab_gate_report.txt: $(T)/reports/gate_report.txt
+	@mkdir -p $(T_HANDOFF)
+	cp $< $@
+
+# The chain order, each chain's length and its output parity as the scan shift of the routed netlist saw them
+$(T_HANDOFF)/rab_scan_chains.txt: $(T)/scan_shift/scan_shift.log $(T)/scan_chains.txt timeout/chain_view.py
+	@mkdir -p $(T_HANDOFF)
+	python3 timeout/chain_view.py --chains $(T)/scan_chains.txt --shift-log $(T)/scan_shift/scan_shift.log \
+	    --release 2.1.1 --out $@
+
+timeout-handoff-update: $(T_TEXT_VIEWS:%=$(T_HANDOFF)/%)
+	@mkdir -p handoff/timeout
+	cp $^ handoff/timeout/
+
+timeout-picture: $(T)/final.gds scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(T)/final.def --out runs/layout_timeout.png \
+	    --lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	          $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+# The project's own checks on the release's layout, with the walk checks of the gate report
+timeout-checks: timeout-floorplan-check timeout-scan-shift timeout-gate-report timeout-xcheck timeout-handoff-check \
+                timeout-spares timeout-trace power-walk-base2 power-walk-case timeout-scan-faults timeout-chain-view-faults
+
+timeout-gate-report: $(T)/reports/gate_report.txt
+
+$(T)/reports/gate_report.txt: $(T)/final.gds power/gate_report.tcl power/gate_report.py power/check_clock_targets.py
+	$(call layout,power/gate_report.tcl,RAB_MODE=func RAB_DB=$(T)/final.odb,$(T)) $(call log,gate_report_func,$(T))
+	$(call layout,power/gate_report.tcl,RAB_MODE=shift RAB_DB=$(T)/final.odb,$(T)) $(call log,gate_report_shift,$(T))
+	echo "# Regional and fine gates of release 2.1.1 at SS in func, and the clock targets in func and shift" > $@.part
+	python3 power/gate_report.py --reports $(T)/reports >> $@.part || { cat $@.part; exit 1; }
+	python3 power/check_clock_targets.py --reports $(T)/reports >> $@.part || { cat $@.part; exit 1; }
+	cat $@.part
+	mv $@.part $@
+
+timeout-handoff-check: $(T_HANDOFF)/rab_func.sdc $(T_HANDOFF)/rab_shift.sdc fast/handoff_sdc_check.tcl
+	$(call layout,fast/handoff_sdc_check.tcl,,$(T)) $(call log,handoff_check,$(T))
+	grep -E "^(func|shift) " $(T)/logs/handoff_check.log
+
+# The floorplan check with the scan rules of release 2.1 (power/check_scan.py)
+timeout_scan_check = python3 power/check_scan.py --def $(1) --chains $(T)/scan_chains.txt --spares spare_ --scan-vt L,SL $(2)
+
+timeout-floorplan-check: $(T)/final.gds
+	$(call timeout_scan_check,$(T)/final.def)
+
+timeout-scan-shift: $(T)/scan_shift/scan_shift.log
+
+$(T)/scan_shift/scan_shift.log: $(T)/final.gds scripts/scan_shift_tb.py
+	$(call scan_shift,$(T)/scan_shift,$(T)/final.v,$(T)/scan_chains.txt)
+
+timeout-xcheck: $(T)/src/.patched
+	tools/xcheck/xcheck.sh build/xcheck_timeout $(T)/src/rtl $(T)/src/tb
+
+timeout-spares: $(T)/final.gds scripts/spare_report.py
+	python3 scripts/spare_report.py $(T)/final.def > $(T)/reports/spare_report.txt || { cat $(T)/reports/spare_report.txt; exit 1; }
+	cat $(T)/reports/spare_report.txt
+
+timeout-trace: $(T)/final.gds eco/metal2/trace_cones.tcl eco/metal2/cones.tcl
+	$(call layout,eco/metal2/trace_cones.tcl,RAB_TRACE_DB=$(T)/final.odb RAB_TRACE_OUT=$(T)/reports/trace_final.txt \
+	    RAB_TRACE_EXPECT_NONE=1,$(T)) $(call log,trace_final,$(T))
+	tail -1 $(T)/logs/trace_final.log
+
+# The register and reset runs, and the runs that the release changed, at seeds 1 to 20 in both simulators
+# (outside sign-off and CI)
+timeout-seed-sweep: $(T)/src/.patched base2/seed_sweep.py
+	$(call cell_models,$(B)/cells)
+	SIMULATE='$(SIMULATE)' python3 base2/seed_sweep.py --rtl $(T)/src/rtl --bench $(T)/src/tb \
+	    --build build/seed_sweep_timeout --threads $(THREADS) \
+	    --runs registers core_reset cfg_reset both_resets head_timeout xoff edges
+
+# The scan rules, each seen to fail on a copy of the layout with a fault planted
+timeout-scan-faults: $(T)/final.gds power/check_scan.py power/scan_faults.py
+	@mkdir -p build/scan_faults_timeout
+	TMPDIR=$(CURDIR)/build/scan_faults_timeout $(call timeout_scan_check,$(T)/final.def,--self-test)
+
+# The chain view's own checks, each seen to fail on a copy of its inputs with a fault planted
+timeout-chain-view-faults: $(T)/scan_shift/scan_shift.log $(T)/scan_chains.txt timeout/chain_view.py
+	@mkdir -p build/chain_view_faults
+	python3 timeout/chain_view.py --chains $(T)/scan_chains.txt --shift-log $(T)/scan_shift/scan_shift.log \
+	    --release 2.1.1 --self-test build/chain_view_faults
+
+# CI of the release: flow through placement, its checks and early sign-off
+$(T)/3_place.def: $(T)/3_place.odb
+
+timeout-ci-flow: $(T)/3_place.def fast/ci_check.tcl $(FAST_SDC)
+	$(call layout,fast/ci_check.tcl,RAB_MODE=func,$(T)) $(call log,ci_check_func,$(T))
+	$(call layout,fast/ci_check.tcl,RAB_MODE=shift,$(T)) $(call log,ci_check_shift,$(T))
+	$(call timeout_scan_check,$(T)/3_place.def,--scan-only)
+	$(call equivalence,$(T)/equiv,$(T)/3_place.v,$(T)/synth_stages,$(T_RTL)) $(call log,equiv,$(T))
+	$(call scan_shift,$(T)/scan_shift_place,$(T)/3_place.v,$(T)/scan_chains.txt)
+
+timeout-early: $(T)/3_place.def
+	signoff run $(T_CONFIG) -j $(THREADS) --early $(T)/3_place.def --out build/signoff/rab_timeout_early
+
 # Sign-off
-# Release 2.1 is signed off: 1.0 rebuilt to its hash, the 1.1 ECO on it, the grade, the 1.3 change, the 1.4 fix and
-# the 2.0 base each rebuilt to its hash, then 2.1 from RTL in the footprint of the 2.0 layout, its hand-off views,
-# its configuration and the project's own checks on its layout. SIGNOFF_FLAGS takes --record for the run of record
-# and --release for a release.
+# Release 2.1.1 is signed off: 1.0 rebuilt to its hash, the 1.1 ECO on it, the grade, the 1.3 change, the 1.4 fix,
+# the 2.0 base and 2.1 each rebuilt to its hash, then 2.1.1 from RTL in the footprint of the 2.1 layout, its
+# hand-off views, its configuration and the project's own checks on its layout. SIGNOFF_FLAGS takes --record for
+# the run of record and --release for a release.
 signoff: finish eco-synth eco-layout fast-start fast-layout metal1-synth metal1-start metal1-layout metal2-synth \
          metal2-start metal2-layout base2-start base2-synth base2-layout power-start power-synth power-layout \
-         power-handoff
+         timeout-start timeout-synth timeout-layout timeout-handoff
+	signoff run $(T_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) timeout-checks
+
+# Release 2.1 on its own build: 1.0, the 1.1 ECO, the grade, the 1.3 change, the 1.4 fix, the base, 2.1, its
+# hand-off views, its configuration and the project's own checks on its layout
+signoff-2.1: finish eco-synth eco-layout fast-start fast-layout metal1-synth metal1-start metal1-layout metal2-synth \
+             metal2-start metal2-layout base2-start base2-synth base2-layout power-start power-synth power-layout \
+             power-handoff
 	signoff run $(P_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) power-checks
 

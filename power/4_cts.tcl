@@ -81,6 +81,31 @@ foreach gate [concat $gates $fine_gates $macro_gates] {
   $gate swapMaster [[ord::get_db] findMaster $gate_cell]
 }
 
+# Regional gates at the centre of their sinks
+# Placement puts a regional gate by its enable logic. In one layout that left the arbiter gate 73 um west of the
+# centroid of its sinks, with its first tree level reaching 108 um away, and that stage 13 ps slower than in 2.1.
+# A stage script may name regional gates in regional_gates_at_centroid, and each of them then moves to the
+# centroid of the pins that it clocks before the trunk taps are placed. Release 2.1 names none.
+if {[info exists regional_gates_at_centroid]} {
+  foreach gate $gates {
+    if {[string map {\\ ""} [$gate getName]] ni $regional_gates_at_centroid} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[gate_pin $gate GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [centroid $loads] x y
+    set master [$gate getMaster]
+    $gate setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
+      [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    puts [format "regional gate %s moved to %.1f %.1f, the centroid of %d pins" [$gate getName] $x $y [llength $loads]]
+  }
+}
+
 # Trunk taps along the logic band
 # The trunk driver feeds one tap for each third of the band, and each tap feeds the
 # gates (and the free branch) in its third. One star net from the mux cost 70 to
