@@ -14,7 +14,7 @@ Ports
 -----
 
 All core ports are timed on ``core_clk`` (941 ps, or 842 ps in the 1.1875 GHz
-grade of releases 1.2 to 2.1). The register port is timed on
+grade of releases 1.2 to 2.1.1). The register port is timed on
 ``cfg_clk`` (5 ns), which is asynchronous to ``core_clk``. Ingress pins are on
 the west edge, in the cell synchronizer's order rising from south to north
 (``ig_valid``, ``ig_hdr[0]`` to ``ig_hdr[31]``, ``ig_data[0]`` to
@@ -337,9 +337,10 @@ Revision
 
 ``REVISION`` at 0x006 tells software which release of the block it runs on.
 It is read-only. Bits [7:0] hold the minor release, bits [15:8] the major
-release, bit 16 is set for the 1.1875 GHz speed grade, and bits [31:17] read
-0. Release 1.3 reads 0x00010103, release 1.4 reads 0x00010104, release
-2.0 reads 0x00010200 and release 2.1 reads 0x00010201. The value is
+release, bit 16 is set for the 1.1875 GHz speed grade, bits [31:24] hold the
+patch release, and bits [23:17] read 0. Release 1.3 reads 0x00010103,
+release 1.4 reads 0x00010104, release 2.0 reads 0x00010200, release 2.1
+reads 0x00010201 and release 2.1.1 reads 0x01010201. The value is
 a constant of the layout: it is the same in every cycle and after every
 reset, and a write to ``REVISION`` is ignored and acknowledged. Releases 1.0,
 1.1 and 1.2 have no register at 0x006 and read 0 there, as at any unused
@@ -360,10 +361,10 @@ Address  Name                      Mode  Reset       Bits
 0x000    ``ID``                    RO    0x52414231  block identifier
 0x001    ``CREDIT_LIMIT``          RW    32          [6:0] limit on outstanding egress cells, 0 to 127
 0x002    ``XOFF_THRESHOLD``        RW    24          [5:0] occupancy at which ``ig_xoff`` rises
-0x003    ``HEAD_TIMEOUT``          RW    0           [7:0] head timeout in ticks of 16 cycles, 0 disables
+0x003    ``HEAD_TIMEOUT``          RW    64          [7:0] head timeout in ticks of 16 cycles, 0 disables; the reset value is twice the default ``SETTLE_TIME``, so that a cell that the fabric only delays is not skipped (0 in releases 1.0 to 2.1, erratum E3)
 0x004    ``SETTLE_TIME``           RW    32          [7:0] settling time in ticks of 16 cycles, 0 disables
 0x005    ``OUTSTANDING``           RO    0           [7:0] outstanding egress cells (see outstanding count), from release 1.1
-0x006    ``REVISION``              RO    0x00010201  [7:0] minor release, [15:8] major release, [16] 1.1875 GHz grade (see revision), from release 1.3
+0x006    ``REVISION``              RO    0x01010201  [7:0] minor release, [15:8] major release, [16] 1.1875 GHz grade, [31:24] patch release (see revision), from release 1.3
 0x008    ``PRIORITY_LO``           RW    0           [2s+1:2s] priority of source s, for s = 0 to 15
 0x009    ``PRIORITY_HI``           RW    0           [2s-31:2s-32] priority of source s, for s = 16 to 31
 0x010    ``ACCEPT_COUNT``          RC    0           [31:0] accepted cells
@@ -481,8 +482,8 @@ With ``test_mode`` high, ``scan_clk`` clocks every register and both
 functional clocks are unused. With ``test_se`` also high, every clock gate is
 open and the registers shift from ``test_si[i]`` to ``test_so[i]`` on 16
 chains. The memories' chip enables are held low in shift. The scan chain order
-is written by the layout flow and handed over with it. In releases 2.0 and
-2.1 each chain holds 548 to 558 registers, so a pattern loads in at most 558
+is written by the layout flow and handed over with it. In releases 2.0 to
+2.1.1 each chain holds 548 to 558 registers, so a pattern loads in at most 558
 shift cycles (822 in releases 1.2 to 1.4). Chains 0 to 14 end on ``core_clk``
 registers and chain 15 on the ``cfg_clk`` registers, so in functional mode
 ``test_so[15]`` follows ``cfg_clk`` and the others ``core_clk``.
@@ -508,6 +509,14 @@ E2. Register transfers across a reset (releases 1.0 to 1.3, fixed in 1.4)
    A read acknowledged in a core reset's first 3 ``cfg_clk`` cycles can
    return 0, and a write that the core performs as it leaves a core reset
    can be garbled by a register port reset (see resets).
+
+E3. A lost cell stops its source (releases 1.0 to 2.1, fixed in 2.1.1)
+   ``HEAD_TIMEOUT`` resets to 0, which disables the skip. A source that
+   loses one cell after a core reset, before software has written
+   ``HEAD_TIMEOUT``, holds its later cells for good. Its occupancy stays
+   above 0, so its window drops never count towards resynchronization, and
+   a sender that obeys ``ig_xoff`` stays stopped. Only a write of
+   ``HEAD_TIMEOUT`` or a core reset frees the source.
 
 The seed-dependent failures of the testbench's ``registers`` run (seeds 6
 and 9 in Verilator on the 1.4 bench) came from its stimulus, not from the
