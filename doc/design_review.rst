@@ -864,3 +864,101 @@ the records r24 to r26.
        or a read takes the bank).
      - The power tables of r24 and the release record; the
        ``entry_wake_covers_load`` assertion
+
+Findings on release 2.1 (release 2.1.1)
+---------------------------------------
+
+These faults were found in release 2.1 after its release, in its RTL, its
+checks and its hand-off. Release 2.1.1 carries the fixes. The covering
+tests ran in the release run of 2.1.1 (r28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - From reset, one source sends in sequence, obeys ``ig_xoff`` and
+       loses one cell. ``HEAD_TIMEOUT`` resets to 0, which turns the skip
+       off, so the cells behind the gap never leave: the occupancy stays
+       at 27 or 28 with ``ig_xoff`` high, the sender stays stopped, and
+       its window drops never count towards resynchronization because the
+       occupancy is not 0. Only a write of ``HEAD_TIMEOUT`` or a core reset
+       frees the source.
+     - serious
+     - ``HEAD_TIMEOUT`` resets to 64 ticks, twice the default
+       ``SETTLE_TIME``: at 32 the workload's spray skipped delayed heads (80
+       in ten seeds), at 64 none. The interface specification
+       gives the value and its reason and lists erratum E3 of 1.0 to 2.1;
+       the integration notes tell software to write the register after
+       every core reset on those releases.
+     - The lost-cell case of the ``core_reset`` run, seen failing on 2.1;
+       the ``registers`` run's reset values; sign-off ``rtl`` and
+       ``equiv``
+   * - T2
+     - Mutant survivor 1 of 2.1 (``xoff[29]`` held at 1 in the XOFF-change
+       term of the source state enable) was listed as a wider enable that
+       changes no output. The term becomes the negation of the condition,
+       which is false in the cycle in which ``ig_xoff`` must rise. With an
+       idle source whose head is held, a write of ``XOFF_THRESHOLD`` at or
+       below its occupancy then leaves ``ig_xoff`` and ``SOURCE_STATUS``
+       bit 25 low until its next cell or credit.
+     - serious
+     - The bench writes the threshold below and above the occupancy of
+       every idle source with grants stopped; ``signoff/pending`` gives the
+       true reason for 2.1.
+     - The XOFF case of the ``xoff`` run, seen failing on the mutant on
+       source 29 and on every source, with the module's assertion removed;
+       the mutants check of 2.1.1
+   * - T3
+     - The four-state check after reset failed a run only on a reported
+       unknown, a failed assertion or a missing verdict. A run that ended
+       ``BENCH FAIL`` passed, and in four states an unknown start state
+       mostly shows as an ordinary mismatch.
+     - serious
+     - The check also requires ``BENCH PASS``.
+     - Seen failing on a copy of 2.1 with ``REVISION`` changed, which it
+       passed before (``tools/xcheck/README.rst``); the release run
+   * - T4
+     - The interface specification says that the scan chain order is
+       handed over with the layout, but ``make power-handoff`` handed over
+       no chain order, length or output parity.
+     - moderate
+     - The hand-off of 2.1.1 takes ``rab_scan_chains.txt``, written from
+       the layout's chain list and checked against the scan shift of the
+       routed netlist, and commits it among the text views.
+     - The view's self-test (six planted faults); sign-off ``rebuilt``
+   * - T5
+     - Mutant survivor 18 of 2.1 holds bit 3 of source 24's settling span
+       at 0. No run gives that source an offset of 8 or more while it
+       settles.
+     - minor
+     - A settling case sets every span bit of every source, with an older
+       cell on each side of the acceptance limit.
+     - The span case of the ``edges`` run, seen failing on the mutant and
+       on a span bit held at 1; the mutants check of 2.1.1
+   * - T6
+     - Built from RTL with 2.1's scripts, 2.1.1 first missed the insertion
+       target in shift (354.4 ps): placement had left the arbiter gate
+       73 um from the centroid of its sinks, so the arbiter region, the
+       balance's reference, came out 15 ps late.
+     - serious (layout)
+     - The clock tree stage moves the gates that a release names to the
+       centroid of their sinks before the trunk taps; 2.1.1 names the
+       arbiter gate, and 2.1 none, keeping its DEF.
+     - The clock targets of the gate report; the rebuilt 2.1 DEF in the
+       release run
+   * - T7
+     - With the reset value at 64 the register port's cells lay in a band
+       along the south edge, and four spares of a 1.1-size change near the
+       read-data registers fell 21.6 to 30.9 um away, against the 20 um of
+       the spare report.
+     - moderate (layout)
+     - Two OA21 cells in each spare cluster of 2.1.1, through a cell list
+       that the placement stage may set; 2.1 and the grade keep theirs.
+     - The spare report of the release layout; the rebuilt DEFs of 1.2,
+       2.0 and 2.1 in the release run

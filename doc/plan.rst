@@ -813,3 +813,95 @@ a case with a register behind two gates at 373.8 ps it fails the insertion
 target where the repeater-only walk passes. The report adds each gate's
 enable path start and, per region, the fine gates with the registers behind
 them and the worst fine enable slack.
+
+Release 2.1.1: the head timeout's reset value
+---------------------------------------------
+
+Release 2.1.1 is release 2.1 with one register's reset value mended. In 1.0 to
+2.1 ``HEAD_TIMEOUT`` resets to 0, which turns the head skip off, so a source
+that loses a single cell after a core reset holds its later cells until
+software writes the register (erratum E3 of the interface specification). The
+fabric loses cells now and then, and the block must restore order per source
+without software help in its reset configuration. ``HEAD_TIMEOUT`` now resets
+to 64 ticks (1,024 cycles). The fabric puts a source's cells up to 16 places
+out of order, which at an even share of the port (one cell in 32 cycles) is
+about 512 cycles, the default ``SETTLE_TIME`` of 32 ticks. A head can come
+later than that, and a skip turns a delayed head into a lost one. On the
+testbench's spray of 32 sources at 16 places, ten seeds of the workload
+skipped 80 delayed heads with a reset value of 32 ticks, 2 with 48 and none
+with 64, so the reset value is twice the settling time. A lost head is then
+skipped about 1,024 cycles after the next cell arrived. ``REVISION`` gains a
+patch field in bits [31:24] and reads 0x01010201. Everything else at the ports
+is that of 2.1, as are the footprint, the targets of the grade and the power
+bound.
+
+The 2.1 copy of the sources takes ``timeout/rab_timeout.patch``: the RTL
+part changes the reset value and ``REVISION`` in ``rab_regs.sv``, and the
+bench part follows the new reset value and adds three cases (below). The
+release is built from RTL in the footprint of 2.1, because the change is a
+new constant in the register file's reset term and read data, and a run
+from RTL keeps every check of 2.1 (equivalence with the RTL, the stage
+scripts, the scan rules) without new ECO scripts. Its files live in
+``timeout/``, and the stage scripts are those of 2.1 with two settings.
+
+Layout
+~~~~~~
+
+The first layout missed the insertion target in shift: 337.3 ps in func
+and 354.4 ps in shift, against 318.8 and 335.5 ps in 2.1. The branch balance
+takes the arbiter region as its reference, and that region came out 15 ps
+later than in 2.1. Placement had left ``u_arb_gate`` 73 um west of the
+centroid of the 1,395 clock pins that it drives, its first tree level
+reached 108 um, and that stage took 51 ps against 38 ps. The clock tree
+stage of 2.1 now takes a list of regional gates that it moves to the
+centroid of their clock pins before the trunk taps are placed. 2.1 names
+none and keeps its DEF; 2.1.1 names the arbiter gate. Moving all six gates
+gave 332.1 and 349.2 ps, with bank 3 padded past the target; the arbiter
+gate alone gave 321.5 and 338.5 ps.
+
+With the reset value at 64 the netlist changed, and the register port's
+cells were placed in a band along the south edge, one row of the spare
+register grid deep. Fewer clusters then stood within 20 um of the read-data
+registers, and with one OA21 in each cluster the eight OR2 gates of a
+1.1-size change ran out of them: four spares fell 21.6 to 30.9 um away (an
+8 um register grid still left three, at 1.26% spares). The placement stage
+of 2.1.1 puts two OA21 cells in each cluster, and the spare script takes a
+stage's own cell list, with 2.1 and the grade keeping theirs. The release
+layout has 624 spares in 48 clusters (1.16%), every standard cell within
+20.9 um of a cluster and the whole 1.1-size change within 20 um, and its
+insertion is 326.9 ps in func and 343.4 ps in shift.
+
+Testbench
+~~~~~~~~~
+
+The bench follows the new reset value: the expected reset value of
+``HEAD_TIMEOUT``, and the reference model's skip at 64 ticks after every
+core reset, in step with every later write. With the skip on by default,
+the model also holds each skip to its lower bound, ``HEAD_TIMEOUT`` ticks a
+missing head after the first later cell. Three cases are added inside the
+existing runs, since sign-off allows twelve:
+
+- Lost cell (end of the ``core_reset`` run): after a core reset with no
+  write, one source sends in sequence in about half of the cycles, stops
+  within 4 cycles of ``ig_xoff`` and loses one cell. The cells behind the
+  gap must leave in order within 1,604 cycles of the synchronizing cell,
+  with ``SKIP_COUNT`` 1: settling ends within 33 ticks, the cells before
+  the gap are granted within 20 cycles, the skip comes within 65 ticks of
+  the last of them, and 16 cycles cover the skip and the egress pipeline.
+  It fails on 2.1 (occupancy 28, ``ig_xoff`` high, nothing leaves).
+- XOFF on a threshold write (end of the ``xoff`` run): every source holds
+  10 cells with grants stopped and its head present, and ``XOFF_THRESHOLD``
+  is written below and above the occupancy. ``ig_xoff[s]`` must follow
+  within 4 cycles of ``reg_ack`` and ``SOURCE_STATUS[s]`` bit 25 with it.
+  This is the case in which the XOFF-change term of a source's state enable
+  is the only term that loads ``xoff``.
+- Settling span (end of the ``edges`` run): for each bit b of H[s], every
+  source settles with H = 31 - 2^b and takes an older cell at d = 31 - H,
+  which must be accepted, then one at d = 1 with H = 31, which must be a
+  window drop, so any span bit held at 0 or 1 on any source is caught.
+
+The four-state check after reset now also requires each run to end with
+``BENCH PASS``. The hand-off takes the scan chain order with each chain's
+length and output parity (``rab_scan_chains.txt``), written from the
+layout's chain list and checked against the scan shift of the routed
+netlist.

@@ -9,14 +9,17 @@ if {![info exists spare_register_pitch]} {
 set spare_register_min_cells 10
 set spare_room_window 5.0
 set spare_candidates 200
-set spare_cells {
-  NAND2x1_ASAP7_75t_R 2
-  NOR2x1_ASAP7_75t_R  2
-  INVx1_ASAP7_75t_R   2
-  AO21x1_ASAP7_75t_R  1
-  OA21x2_ASAP7_75t_R  1
-  BUFx2_ASAP7_75t_R   1
-  SDFHx1_ASAP7_75t_R  1
+# A placement stage may also set its own spare_cells.
+if {![info exists spare_cells]} {
+  set spare_cells {
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R  2
+    INVx1_ASAP7_75t_R   2
+    AO21x1_ASAP7_75t_R  1
+    OA21x2_ASAP7_75t_R  1
+    BUFx2_ASAP7_75t_R   1
+    SDFHx1_ASAP7_75t_R  1
+  }
 }
 
 # Every input is tied low, the flop clock included, so the flop is no clock sink. The OA21
