@@ -6,10 +6,10 @@ is a hard block of 225.504 by 166.320 um with its own clock trunk and power
 grid. This note lists what chip integration receives and what it must
 provide. The behaviour at the ports is in the interface specification.
 
-Figures in this note come from the release run of release 1.1 (run r14),
-those of the speed grade from its release run (run r17) and those of
-release 2.0 from its run of record (r23), the sign-off runs of record named
-in the README, unless a line names another source.
+The general sections after the release notes describe the current release,
+2.1.1, with the figures of its run of record (r28), the sign-off run of
+record named in the README, unless a line names another source. Each
+release section gives that release's own figures.
 
 Release 1.1
 -----------
@@ -310,19 +310,68 @@ lockup latches                     5                90
 spare cells                        588              552
 =================================  ===============  ===============
 
+Release 2.1.1: the head timeout's reset value
+---------------------------------------------
+
+Release 2.1.1 is release 2.1 with erratum E3 mended. ``HEAD_TIMEOUT`` now
+resets to 64 ticks (1,024 cycles) instead of 0, so a source that loses a cell
+after a core reset skips the missing head about 1,024 cycles after the next
+cell and goes on, without any register write. That is twice the default
+``SETTLE_TIME``, because a head that the fabric only delays can come more than
+512 cycles after the next cell: on the testbench's spray, 32 ticks skipped
+such heads and 64 did not. A chip whose fabric delays cells longer should
+write its own value, as before. The release reads 0x01010201 in ``REVISION``:
+bits [31:24] are a new patch field, so 2.1.1 is major release 2, minor 1,
+patch 1, with bit 16 for the grade.
+
+Nothing else changes at the ports. The hand-off now also takes the scan
+chain order, ``rab_scan_chains.txt``, with each chain's length, lockup
+latches and output parity (see scan). The layout is new, built from RTL in
+the footprint of 2.1: placement, clock tree, wiring and the 552 spare cells
+are its own, the arbiter's regional gate stands at the centroid of its
+sinks, and each spare cluster holds two OA21 cells. The LEF is pin for pin that of 2.1, and the outline, pin order and
+ports are those of 2.1 (sign-off ``frozen`` against 2.1's routed DEF), so
+the chip floorplan takes 2.1.1 in 2.1's slot unchanged. ``make
+timeout-handoff`` builds every view into ``build/rab_timeout/handoff`` and
+the text views are committed in ``handoff/timeout/``.
+
+The figures below are from the run of record of 2.1.1 (r28), beside those
+of 2.1 (r27).
+
+=================================  ===============  ===============
+Figure                             Release 2.1      Release 2.1.1
+=================================  ===============  ===============
+power on the spray workload, TT    51.5 mW          51.7 mW
+setup slack, SS                    +20.3 ps         +19.0 ps
+hold slack, SS and FF              +9.4 ps          +10.2 ps
+insertion, func and shift          318.8, 335.5 ps  326.9, 343.4 ps
+skew, both modes                   45.6 ps          50.5 ps
+least enable slack, regional/fine  40.5 / 31.3 ps   37.3 / 29.9 ps
+placed cells                       52,907           53,875
+cell area without macros           7,694 um2        7,747 um2
+SLVT share of cells                4.8%             4.6%
+static IR drop, worst rail         0.52%            0.52%
+scan chains                        552 to 553       552 to 553
+lockup latches                     90               90
+spare cells                        552 (1.04%)      624 (1.16%)
+=================================  ===============  ===============
+
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/rab_eco1/handoff``. The text views are also committed in ``handoff/``, and
-every sign-off run proves the committed copies equal to the ones just built.
+``make timeout-handoff`` builds every view of release 2.1.1 from a clean
+checkout into ``build/rab_timeout/handoff``. The text views are also
+committed in ``handoff/timeout/``, and every sign-off run proves the
+committed copies equal to the ones just built. The views of earlier
+releases are committed beside them, one folder a release (``handoff/`` for
+1.1, then ``fast/``, ``metal1/``, ``metal2/``, ``base2/`` and ``power/``).
 
 ========================  =========  ==================================================================
 File                      Corner     How it is made
 ========================  =========  ==================================================================
 ``rab.gds``               none       the routed layout streamed with the kit's cell layouts; the SRAM
                                      macros are the kit's abstracts, without their inner layout
-``rab.odb``               none       the routed database after the ECO of 1.1, fill and taps
+``rab.odb``               none       the routed database with fill and taps
 ``rab.v``                 none       the routed netlist with scan chains stitched, fill and taps left out
 ``rab.spef``              all        parasitics from the kit's single set of extraction rules, which
                                      serve every corner
@@ -333,8 +382,11 @@ File                      Corner     How it is made
 ``rab_func.sdc``          SS TT FF   functional constraints with the port budgets resolved (committed)
 ``rab_shift.sdc``         SS TT FF   scan shift constraints with the port budgets resolved (committed)
 ``rab_pin_order.txt``     none       every pin with its edge, layer and position (committed)
-``rab_gate_report.txt``   SS         each regional gate's clock arrival, enable slack and leaf skew,
-                                     and the insertion, skew and gating targets in both modes
+``rab_gate_report.txt``   SS         each regional and fine gate's clock arrival, enable slack and leaf
+                                     skew, and the insertion, skew and gating targets in both modes
+                                     (committed)
+``rab_scan_chains.txt``   none       each scan chain's length, lockup latches and output parity, and its
+                                     order from scan in to scan out (committed)
 ========================  =========  ==================================================================
 
 The timing views are written one corner a session, because with several
@@ -358,8 +410,9 @@ chooses the corner before reading the file:
 
 One pin cannot serve every corner, because the clock path that a launching
 register shares with the reference pin counts as common path, so output
-slacks follow the pin's branch of the tree. ``make checks`` times the routed
-block with the source constraints and with the hand-off SDCs in both modes
+slacks follow the pin's branch of the tree. ``make timeout-handoff-check``
+times the routed block with the source constraints and with the hand-off
+SDCs in both modes
 at SS, TT and FF, and fails unless worst setup, worst hold and every port's
 slack agree within 1 ps. In the release run they agree exactly.
 
@@ -383,15 +436,17 @@ every other port                    shift   scan_clk    3,000       0
 An input budget is the time that the chip's logic may take from the clock
 at the reference pin; an output budget is the time that the chip's logic
 after the pin needs before the next edge. The mean clock arrival at SS is
-256.0 ps on ``core_clk`` and 248.4 ps on ``cfg_clk`` (the hand-off SDCs
-give TT and FF). The inputs are taken as driven by a BUFx4 (RVT) and the
+285.3 ps on both ``core_clk`` and ``cfg_clk``, and at FF 180.6 and
+161.5 ps (sign-off's figures; the hand-off SDCs give each corner's
+reference pin). The inputs are taken as driven by a BUFx4 (RVT) and the
 clock pins by a BUFx8 (LVT), and every output drives 4 fF.
 
 Clocks
 ------
 
-``core_clk`` must reach the block at 1.0625 GHz (941 ps) with the chip's
-uncertainty within 28 ps for setup and 8 ps for hold. ``cfg_clk`` runs at
+``core_clk`` must reach the block at 1.1875 GHz (842 ps), the grade of
+releases 1.2 to 2.1.1 (1.0625 GHz, 941 ps, for 1.0 and 1.1), with the
+chip's uncertainty within 28 ps for setup and 8 ps for hold. ``cfg_clk`` runs at
 200 MHz and is asynchronous to ``core_clk``. In scan shift ``scan_clk``
 (100 MHz) clocks every register through the block's own clock muxes,
 selected by ``test_mode``. The chip tree balances to the block's clock pins,
@@ -401,16 +456,20 @@ clock pins included (SS, from the routed gate report):
 ===========  ===========  ===============  ==========  ===========================
 Clock pin    Mode         Insertion (ps)   Skew (ps)   Mean register arrival (ps)
 ===========  ===========  ===============  ==========  ===========================
-core_clk     func         316.2            61.7        258.8
-scan_clk     shift        332.6            61.7        274.1
-cfg_clk      func         266.6 at most    36.6        250.8
+core_clk     func         326.9            50.5        285.3
+scan_clk     shift        343.4            50.5        300.8
+cfg_clk      func         306.7 at most    1.5         285.3
 ===========  ===========  ===============  ==========  ===========================
 
-The mean arrivals are sign-off's, from its own extraction; the ``cfg_clk``
-insertion and skew are from ``report_clock_latency`` on the routed block
-with its SPEF. At FF the mean ``core_clk`` arrival is 158.1 ps. The shift
-insertion is 16 ps above the functional one because ``scan_clk`` passes a
-port buffer ahead of the clock mux, which sign-off requires at that port.
+Insertion and skew are over every sink, the macro clock pins and the
+registers behind the fine gates included, from the gate report's own
+extraction of the routed block; the mean arrivals are sign-off's, from its
+own extraction, which puts the ``cfg_clk`` registers about 20 ps earlier
+than the gate report's. The ``cfg_clk`` tree is padded to the arrival of the core
+branches, because in shift both run on ``scan_clk``. At FF the mean
+``core_clk`` arrival is 180.6 ps. The shift insertion is 17 ps above the
+functional one because ``scan_clk`` passes a port buffer ahead of the clock
+mux, which sign-off requires at that port.
 
 Resets
 ------
@@ -429,29 +488,35 @@ Scan
 
 The block has 16 scan chains, each between ``test_si[i]`` and ``test_so[i]``
 on the south edge, under ``test_se`` and ``test_mode`` and clocked by
-``scan_clk``. Chains 0 to 14 hold the ``core_clk`` registers, each within one
-clock region, numbered from west to east. Chain 15 holds the ``cfg_clk``
-registers, and its ``test_so[15]`` is timed on ``cfg_clk`` in the functional
-mode. The scan flops have only an inverting output, so every stage inverts
-the shifted bit and a chain of odd length gives the complement. The reset
-synchronizers are not on any chain.
+``scan_clk``. The chains run gate branch by gate branch, and each step from
+one branch to another passes a lockup latch, transparent low and clocked by
+the branch that it leaves; 90 latches in all, which take no shift cycle.
+Chains 0 to 14 end on ``core_clk`` registers and chain 15 on the
+``cfg_clk`` registers, whose ``test_so[15]`` is timed on ``cfg_clk`` in the
+functional mode. The scan flops have only an inverting output, so every
+register inverts the shifted bit and a chain of odd length gives the
+complement. The reset synchronizers of the two clocks are not on any chain.
 
-=======  ======  ==========  =======  ======  ==========
-Chain    Flops   Output      Chain    Flops   Output
-=======  ======  ==========  =======  ======  ==========
-0        654     as sent     8        822     as sent
-1        464     as sent     9        463     inverted
-2        463     inverted    10       822     as sent
-3        822     as sent     11       463     inverted
-4        464     as sent     12       463     inverted
-5        464     as sent     13       818     as sent
-6        464     as sent     14       289     inverted
-7        822     as sent     15       85      inverted
-=======  ======  ==========  =======  ======  ==========
+=======  =========  =======  ==========  =======  =========  =======  ==========
+Chain    Registers  Latches  Output      Chain    Registers  Latches  Output
+=======  =========  =======  ==========  =======  =========  =======  ==========
+0        552        2        as sent     8        553        12       inverted
+1        552        3        as sent     9        552        2        as sent
+2        553        2        inverted    10       553        17       inverted
+3        553        3        inverted    11       553        4        inverted
+4        553        12       inverted    12       553        2        inverted
+5        553        0        inverted    13       553        7        inverted
+6        552        3        as sent     14       553        11       inverted
+7        552        0        as sent     15       553        10       inverted
+=======  =========  =======  ==========  =======  =========  =======  ==========
 
-The lengths are from ``make checks``, which shifts a random pattern through
-every chain of the routed netlist. The longest chain takes 822 ``scan_clk``
-cycles to load.
+``rab_scan_chains.txt`` gives each chain's order, register by register from
+scan in to scan out with the latches between them, under the routed
+netlist's instance names. Its lengths and parities are those that ``make
+timeout-scan-shift`` saw when it shifted a random pattern through every
+chain of the routed netlist, and it is written only if they agree with the
+layout's chain list. The longest chain takes 553 ``scan_clk`` cycles to
+load.
 
 Pins
 ----
@@ -472,12 +537,13 @@ The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, 0.544 um wide
 on a 10.8 um pitch, which the chip grid must reach from above. The static IR
 drop limit of 2% per rail is the block's own share: the chip grid's drop to
 the straps adds to it, so the chip budget must leave the block its 2%. The
-block's worst drop is 0.59% (VSS) and 0.54% (VDD), with the straps fed along
+block's worst drop is 0.52% (VSS) and 0.48% (VDD), with the straps fed along
 their whole length and 5 mW per payload macro and 1.5 mW per header macro.
 
-On the 32-source spray workload of the testbench the block takes 58.4 mW at
-TT, of which 39.0 mW are the SRAM macros (as their views and the stated
-macro powers give them), 3.9 mW the clock tree and 1.1 mW leakage.
+On the 32-source spray workload of the testbench the block takes 51.7 mW at
+TT, of which 36.2 mW are the SRAM macros (9.2 mW on their clock pins, 1.0 mW
+leakage and 26.0 mW of stated macro power), 3.1 mW the clock tree, 0.3 mW
+the clock gates and 1.1 mW leakage in all.
 
 Errata and software guidance
 ----------------------------
@@ -494,6 +560,14 @@ The interface specification lists the errata of earlier releases.
   2 cycles more.
 - E2, register transfers across a reset (1.0 to 1.3, fixed in 1.4): see
   release 1.4 above for the guidance.
+- E3, a lost cell stops its source (1.0 to 2.1, fixed in 2.1.1). On these
+  releases ``HEAD_TIMEOUT`` resets to 0, which turns the head skip off.
+  Software must write ``HEAD_TIMEOUT`` after every core reset, before
+  traffic starts: 64 (ticks of 16 cycles), as 2.1.1 resets to, or more if
+  the fabric delays cells longer. A source that lost a cell before
+  the write goes on once the write is done, because the write applies to a
+  head that is already missing. Software that reads ``REVISION`` can tell
+  2.1.1 (0x01010201) from 2.1 (0x00010201).
 
 Known weaknesses
 ----------------
@@ -504,9 +578,10 @@ Known weaknesses
 - A run of writes to one bank in every cycle starves that bank's reads
   until the run ends (finding F1 of the design review). A single-port bank
   cannot avoid it, and the interface specification states it.
-- The shift insertion keeps 17 ps to its 350 ps limit in 1.1, 25 ps in 1.2
-  to 1.4 and 19.3 ps in 2.0. The ``scan_clk`` port buffer, which sign-off's
-  electrical check requires, costs 18 ps of it (run r11).
+- The shift insertion keeps 17 ps to its 350 ps limit in 1.1, 25 ps in 1.2 to
+  1.4, 19.3 ps in 2.0, 14.5 ps in 2.1 and 6.6 ps in 2.1.1. The ``scan_clk``
+  port buffer, which sign-off's electrical check requires, costs 18 ps of it
+  (run r11).
 - The DRC deck runs on a sample of the die's windows, and the stock markers
   in 15 rules that the kit's own blocks break are not judged by sign-off.
   Sign-off's DRC sample of the 1.4 release run held 2 of the 12 windows
@@ -560,12 +635,25 @@ Known weaknesses
 - Chain 15 of 2.0 steps from the ingress registers in the west to the
   ``cfg_clk`` registers in the south, a hop of about 90 um that the order
   with the fewest branch steps brings.
-- Three mutants of 2.1 survive the locked bench of 2.0 (run r27,
-  ``signoff/pending``): two make a source state gate's enable wider (the
-  XOFF-change and head-timer clear terms), which changes no output because
-  every gated register keeps its hold multiplexer, and one holds bit 3 of
-  source 24's ``span`` at 0, which no run reaches. The next functional
-  release brings their tests; a wider enable would show only as power.
+- Three mutants of 2.1 survive its locked bench (run r27,
+  ``signoff/pending``). One makes a source state gate's enable wider (the
+  head-timer clear term), which changes no output because every gated
+  register keeps its hold multiplexer. One breaks the XOFF-change term, so
+  that ``ig_xoff`` of an idle source does not rise after a write of
+  ``XOFF_THRESHOLD`` at or below its occupancy, and one holds bit 3 of
+  source 24's ``span`` at 0. The bench of 2.1.1 catches the last two
+  (run r28: 29 of 30 and 18 of 20 caught; survivor 19, the wider enable, survives as in 2.1).
+- In 2.1.1 the flow's own timing of the routed block with its SPEF, which
+  the hand-off SDC check uses, misses the ``eg_valid`` output budget by
+  1.83 ps at SS, on the path from the core reset synchronizer through the
+  reset buffer tree to the output gate. Sign-off's own extraction gives that
+  port +29.5 ps. A chip that times the block from ``rab.spef`` with the
+  hand-off SDC sees the miss.
+- A lost head is skipped 64 ticks after the next cell in 2.1.1's reset
+  configuration. A fabric that delays a head longer than that after the
+  next cell of its source (more than 16 places at under one cell in 64
+  cycles) loses the delayed head as a window drop, unless software writes a
+  larger ``HEAD_TIMEOUT``.
 - No run of the bench produces a late cell, so the late-return term of the
   source state enable, and its assertion, are never exercised; the term
   follows the 2.0 code.

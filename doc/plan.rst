@@ -750,14 +750,14 @@ write-queue entry           8       296 each   a stage-2 cell of the bank while 
                                                the write pointer
 read pipe                   4       288 each   the read in flight (exact)
 macros of a bank            4       2 macros   read, queue occupied or a stage-2 cell
-source state                32      48 each   a stage-2 cell of the source, its grant,
+source state                32      48 each    a stage-2 cell of the source, its grant,
                                                the skip condition without the hold, a
                                                late return, a tick while settling or with
                                                a missing head, the head timer's clear,
                                                a change of XOFF
-bitmap row                  32      32 each   a stage-2 cell of the source, its grant,
+bitmap row                  32      32 each    a stage-2 cell of the source, its grant,
                                                its cell at a queue's head
-counter                     6       32 each   an increment or any register write
+counter                     6       32 each    an increment or any register write
 read data                   1       32         an access (no reset, not forced open)
 ==========================  ======  =========  ==========================================
 

@@ -133,11 +133,16 @@ survivors, as sign-off names them::
    survivor 97 (control): rab_state.sv:107: u_state.write_late[2] stuck at 0
    survivor 110 (control): rab_bank.sv:221: g_bank[0].u_bank.reset stuck at 0 as the condition of 'if (reset) begin', in the logic of g_bank[0].u_bank.pipe_valid
 
-Survivors 1 and 19 widen a source state gate's enable, which changes no
-output because every register behind the gate keeps its hold multiplexer;
-survivor 18 is a bit of ``span`` that no run of the bench sets. The three are
-listed in ``signoff/pending`` as the project's own rows, since this release's
-bench is locked. Survivors 97 and 110 are two of the three control mutants
+Survivor 19 widens a source state gate's enable, which changes no output
+because every register behind the gate keeps its hold multiplexer; survivor
+18 is a bit of ``span`` that no run of the bench sets. Survivor 1 was first
+given the same reason as survivor 19 here, wrongly: its term becomes the
+negation of the XOFF condition, which is false in the cycle in which
+``ig_xoff`` must rise, so after a write of ``XOFF_THRESHOLD`` at or below an
+idle source's occupancy ``ig_xoff`` stays low until the source's next cell
+or credit. The bench of 2.0 has no such case; the bench of 2.1.1 adds it
+(run r28). The three are listed in ``signoff/pending`` as the project's own
+rows, since this release's bench is locked. Survivors 97 and 110 are two of the three control mutants
 that survive in every release (the plan gives the reasons).
 
 Not run or not checked

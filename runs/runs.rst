@@ -15,6 +15,8 @@ sweep), r22 (its layouts) and r23 (its release run). Those of release 2.1 are
 r24 (the power of 2.0), r25 (its layouts), r26 (DRC draws and seed sweep) and
 r27 (its release run); the flow logs of its layouts 2 and 3 were not kept, so
 their rows give sign-off's slack and leave out what only the logs held.
+Release 2.1.1 has one record, r28 (its layouts and release run); the
+placement logs of its layouts 1 to 3 were overwritten by the next layout.
 
 The logs of the runs at commits 88af2c6 and 014faa0 were not kept. Their
 overflow, and the area and cell count of 88af2c6, come from rebuilding each
@@ -425,3 +427,69 @@ from that run's log.
      - 7,694
      - 52,907
      - r27
+   * - 2.1.1 layout 1, the scripts of 2.1
+     - ed53d1d, make rules not yet committed
+     - flow; physical sign-off: insertion 354.4 ps in shift
+     - +15.0
+     - 0
+     - +8.8
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - r28
+   * - 2.1.1 layout 2, six gates at their centroid
+     - not committed (all six gates named)
+     - flow and gate report
+     - +15.1
+     - 0
+     - +9.7
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - r28
+   * - 2.1.1 layout 3, arbiter gate at its centroid
+     - 6a2a27c
+     - physical sign-off, 20 passed
+     - +18.8 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - not kept
+     - 0
+     - 7,670
+     - 52,996
+     - r28
+   * - 2.1.1 layout 4, reset value 64
+     - e01d2cc
+     - flow; spare report failed
+     - +21.0
+     - 0
+     - +4.3
+     - 132
+     - 0
+     - not run
+     - not run
+     - r28
+   * - 2.1.1 layout 5, spare grid at 8 um
+     - not committed (8 um grid)
+     - flow; spare report failed
+     - +15.6
+     - 0
+     - +10.1
+     - 139
+     - 0
+     - not run
+     - not run
+     - r28
+   * - 2.1.1 layout 6, two OA21 a cluster
+     - 44162b7
+     - physical sign-off, 23 passed; 51.71 mW
+     - +19.0 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 117
+     - 0
+     - 7,747
+     - 53,875
+     - r28

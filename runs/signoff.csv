@@ -132,3 +132,22 @@ rab_power,setup_slack_ns,0.020289
 rab_power,synth_cells,43992
 rab_power,timed_endpoints,38880
 rab_power,wire_length_um,687188
+rab_timeout,bench_cut_through_cycles,9
+rab_timeout,bench_cut_through_sustained_cycles,30
+rab_timeout,bench_cycles,8352
+rab_timeout,bench_egress_permille,991
+rab_timeout,bench_workload_end_ns,5173
+rab_timeout,bench_workload_start_ns,1805
+rab_timeout,cell_area_um2,7747.42
+rab_timeout,core_area_um2,26037.8
+rab_timeout,die_area_um2,37505.8
+rab_timeout,excepted_endpoints,726
+rab_timeout,exceptions,14
+rab_timeout,hold_slack_ns,0.01018
+rab_timeout,max_delays_ns,0.842
+rab_timeout,period_ns,0.842
+rab_timeout,power_mw,51.7061
+rab_timeout,setup_slack_ns,0.018977
+rab_timeout,synth_cells,44300
+rab_timeout,timed_endpoints,38880
+rab_timeout,wire_length_um,705102
