@@ -206,6 +206,12 @@ Their mutants file names the runs that caught survivors 1 and 18 of 2.1::
    1,all,caught,test=xoff,"rab_state.sv:434: u_regs.xoff[29] stuck at 1 in 'xoff[source] != (occupancy[source] >= xoff_threshold)', in the logic of u_state.state_wake"
    18,all,caught,test=edges,"rab_state.sv:305: u_state.span[123] stuck at 0 (Yosys's $dff, pin Q, bit 3 of 5)"
 
+CI (``bash .ci/run`` in a fresh clone of ac7d7d7, the commit that
+describes this run, with an empty ``HOME`` and the machine otherwise idle,
+at its default 14 threads) passed 25 of 25 steps in 10 minutes 42 seconds;
+its function run of 2.1.1 (lock, design, bench, coverage and mutants at
+four threads) took 9 minutes 58 seconds.
+
 Figures against 2.1:
 
 =================================  ==================  ==================
