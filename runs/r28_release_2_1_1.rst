@@ -287,9 +287,12 @@ Not run or not checked
 - The Verilator seed sweep was not repeated with the reset value at 64
   (see above); sign-off's Verilator runs use seed 1.
 - Glitch power: the activity comes from a run without cell delays.
-- ``make signoff-2.1`` to ``make signoff-1.0`` were not run again; their
+- ``make signoff-2.0`` to ``make signoff-1.0`` were not run again; their
   DEFs were rebuilt to their hashes in the run of record, and CI ran the
-  lock and design checks of each.
+  lock and design checks of each. ``make THREADS=8 signoff-2.1`` ran on the
+  build of record afterwards (28 minutes 13 seconds): SIGNOFF PASS
+  rab_power, 31 passed with record 21 of 21, and 2.1's own checks passed,
+  its four-state runs ending ``BENCH PASS``.
 - The lost-cell case runs at one tick phase (the counter restarts after the
   core reset), 29 cycles inside its bound; the span case drops at H = 31
   only and does not reach the bypass of a cell one cycle behind.
