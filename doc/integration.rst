@@ -327,13 +327,14 @@ patch 1, with bit 16 for the grade.
 Nothing else changes at the ports. The hand-off now also takes the scan
 chain order, ``rab_scan_chains.txt``, with each chain's length, lockup
 latches and output parity (see scan). The layout is new, built from RTL in
-the footprint of 2.1: placement, clock tree, wiring and the 552 spare cells
+the footprint of 2.1: placement, clock tree, wiring and the 624 spare cells
 are its own, the arbiter's regional gate stands at the centroid of its
-sinks, and each spare cluster holds two OA21 cells. The LEF is pin for pin that of 2.1, and the outline, pin order and
-ports are those of 2.1 (sign-off ``frozen`` against 2.1's routed DEF), so
-the chip floorplan takes 2.1.1 in 2.1's slot unchanged. ``make
-timeout-handoff`` builds every view into ``build/rab_timeout/handoff`` and
-the text views are committed in ``handoff/timeout/``.
+sinks, and each spare cluster holds two OA21 cells. The LEF is pin for pin
+that of 2.1, and the outline, pin order and ports are those of 2.1
+(sign-off ``frozen`` against 2.1's routed DEF), so the chip floorplan takes
+2.1.1 in 2.1's slot unchanged. ``make timeout-handoff`` builds every view
+into ``build/rab_timeout/handoff`` and the text views are committed in
+``handoff/timeout/``.
 
 The figures below are from the run of record of 2.1.1 (r28), beside those
 of 2.1 (r27).

@@ -187,8 +187,11 @@ removes one. A credit while no cell is outstanding is ignored. A source is
 granted in cycle t only while the cells granted before t, less the credits at
 the pins up to cycle t - 2, are fewer than ``CREDIT_LIMIT``, so N (see
 outstanding count) never exceeds ``CREDIT_LIMIT`` while the limit is not
-lowered. Lowering ``CREDIT_LIMIT`` below the current outstanding count pauses
-grants until enough credits return. The block does not look at ``eg_credit``
+lowered. A cycle t - 1 in which no source was granted although one was
+ready, had room in its bank and had credit (so it was held back by a waiting
+source, see arbitration) counts here as a cycle with a grant. Lowering
+``CREDIT_LIMIT`` below the current outstanding count pauses grants until
+enough credits return. The block does not look at ``eg_credit``
 in the cycles in which it is in core reset.
 
 A core reset clears the outstanding count, and the block cannot know how
